@@ -1,0 +1,694 @@
+mmse_detector specification
+===========================
+
+The detector equalizes the uplink data of its share of the PRBs of a
+100 MHz, 30 kHz carrier for a 64T64R radio. For each PRB it receives
+beam-domain channel estimates for 64 beams and 8 users with a header,
+selects at most 16 beams, forms the reduced Gram matrix
+G = HᴴH + σ²I for the PRB's 2 to 8 layers, inverts G in FP32, forms the
+MMSE filter W = G⁻¹Hᴴ with 16-bit coefficients, and applies W to the 144
+data resource elements (REs) of the PRB. The SoC carries six instances.
+
+The block is one flat level, ``mmse_detector``, hardened on ASAP7. It runs
+on ``core_clk`` at 1.0625 GHz (941 ps). Its AHB-Lite register port runs on
+``fabric_clk`` at 400 MHz, asynchronous to ``core_clk``.
+
+This document is the specification. The port-level behaviour that a
+testbench needs is collected in the interface document, and the results
+of the design review are kept in the design review document.
+
+Size
+----
+
+The size parameter is the number of MAC lanes, ``LANES``, accepted 2 or 3.
+It was set after the first synthesis to the value whose placed cell count
+comes nearest 49,000 (see Size and schedule below). ``SCAN_CHAINS`` gives
+the number of scan chains C.
+
+Data flow
+---------
+
+Estimates enter at the north edge. The estimate writer assembles four
+64-bit beats into one 256-bit row (one beam, 8 users) and writes it into
+the free half of the estimate memory, while beam power adds each user's
+scaled \|h\|² into the bundle totals. After the PRB's last row the ranker
+reads the 64 totals, one beam a cycle, and produces the PRB's beam list.
+The header, the beam list, the per-layer exponents and the memory halves
+in use form the PRB context. Contexts sit in a four-entry queue, indexed
+apart from the memory halves, because up to four PRBs are live: two in
+the estimate memory, one in its data phase and one filtered and waiting.
+
+The MAC lanes run three phases for each PRB: Gram, filter and data. The
+Gram is converted to FP32, and the FMA inverts it while the lanes run
+other phases. At each RE boundary the lane sequencer picks the next phase
+by priority:
+
+1. the filter of a PRB whose inverse is ready and whose coefficient half
+   is free,
+2. the Gram of a ranked PRB whose gram_ram region is free,
+3. the data phase of the oldest filtered PRB.
+
+A PRB's data phase never waits for a later PRB, so the last PRB before a
+gap is answered at once.
+
+Samples enter at the west edge and are staged as received, four REs deep.
+The data phase reads each selected beam's sample from staging and
+broadcasts it to all lanes. Each lane reads its own coefficient. The
+output scaler turns each layer's 40-bit sum into Q1.15 I/Q and sends the
+layers east.
+
+Ports
+-----
+
+All ports except the clocks, the resets and the scan ports are
+synchronous to the clock given in the table. Delays count from the mean
+clock arrival at the block's registers, and minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 941 ps
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - fabric_clk
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns
+   * - fabric_rst_n
+     - in
+     - 1
+     - fabric_clk
+     - fabric reset, active low, released synchronously
+   * - sample_tdata
+     - in
+     - 128
+     - core_clk
+     - beat q of an RE: beams 4q to 4q + 3, beam 4q + k in bits 32k + 31 to 32k
+   * - sample_tuser
+     - in
+     - 9
+     - core_clk
+     - bits 7 to 0: PRB number on every beat; bit 8: first beat of a packet
+   * - sample_tvalid, sample_tlast
+     - in
+     - 1 each
+     - core_clk
+     - AXI4-Stream; tlast on the packet's last beat
+   * - sample_tready
+     - out
+     - 1
+     - core_clk
+     - registered
+   * - estimate_tdata
+     - in
+     - 64
+     - core_clk
+     - header or two users of one beam
+   * - estimate_tuser
+     - in
+     - 1
+     - core_clk
+     - marks the header beat
+   * - estimate_tvalid, estimate_tlast
+     - in
+     - 1 each
+     - core_clk
+     - AXI4-Stream
+   * - estimate_tready
+     - out
+     - 1
+     - core_clk
+     - registered
+   * - layer_tdata
+     - out
+     - 64
+     - core_clk
+     - layers 2j (bits 31 to 0) and 2j + 1 (bits 63 to 32) of one RE
+   * - layer_tuser
+     - out
+     - 9
+     - core_clk
+     - bits 7 to 0: PRB number on every beat; bit 8: first beat of a packet
+   * - layer_tvalid, layer_tlast
+     - out
+     - 1 each
+     - core_clk
+     - registered
+   * - layer_tready
+     - in
+     - 1
+     - core_clk
+     - AXI4-Stream
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0],
+       ahb_hburst[2:0], ahb_hprot[3:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - fabric_clk
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - out
+     -
+     - fabric_clk
+     - AHB-Lite slave outputs, registered
+   * - scan_en, scan_mode
+     - in
+     - 1 each
+     - static in func
+     - shift enable and test mode
+   * - scan_in, scan_out
+     - in, out
+     - C each
+     - own domain per chain
+     - chain inputs and outputs, 0 until the chains are stitched
+
+I/Q words are Q1.15, with I in bits 15 to 0 and Q in bits 31 to 16 of
+each 32-bit word. Ports are driven by BUFx2_ASAP7_75t_L and loaded with
+4 fF. Every output comes straight from a flip-flop. The tready outputs
+are registered, so each input port has a two-entry skid buffer.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Edge
+     - Prefix
+     - Input delay
+     - Output delay
+   * - West
+     - sample\_
+     - 612 ps
+     - 612 ps
+   * - North
+     - estimate\_
+     - 375 ps
+     - 375 ps
+   * - East
+     - layer\_
+     - 425 ps
+     - 425 ps
+   * - South
+     - ahb\_
+     - 1.25 ns
+     - 1.25 ns
+
+Packets
+-------
+
+Estimate packet
+^^^^^^^^^^^^^^^
+
+An estimate packet is a header beat, marked by estimate_tuser, followed by
+256 row beats with estimate_tuser at 0. Beat 4b + q of the rows carries
+beam b, users 2q (bits 31 to 0) and 2q + 1 (bits 63 to 32). tlast is set
+on the last row beat.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - layer count n; 2 to 8 is valid
+   * - 4
+     - bundle start
+   * - 7:5
+     - ignored
+   * - 15:8
+     - PRB number
+   * - 31:16
+     - ignored
+   * - 63:32
+     - noise variance σ², unsigned, in the Gram's scale
+
+Users 0 to n − 1 are the layers. Every user's row data is written to the
+estimate memory whatever n is.
+
+Sample packet
+^^^^^^^^^^^^^
+
+A sample packet is 144 REs of 16 beats. Beat q of an RE carries beams
+4q to 4q + 3. sample_tuser[7:0] carries the PRB number on every beat,
+sample_tuser[8] is set on the packet's first beat only, and tlast is set
+on the packet's last beat (beat 2303).
+
+Layer packet
+^^^^^^^^^^^^
+
+A layer packet is 144 REs of ⌈n/2⌉ beats. Beat j of an RE carries layers
+2j (bits 31 to 0) and 2j + 1 (bits 63 to 32). For odd n the upper half of
+the last beat is 0. layer_tuser[7:0] carries the PRB number on every
+beat, layer_tuser[8] is set on the first beat, and tlast on the last.
+
+PRB numbers and pairing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The PRB number is a per-instance packet count, incremented modulo 256,
+and it is the same on both streams for one PRB. It is not a PRB index
+within a slot. A sample packet is equalized with the estimate packet of
+the same number.
+
+Pairing compares the first RE of the oldest unpaired sample packet (sample
+number S) with the oldest unpaired context (estimate number P) by the
+signed 8-bit difference d = (S − P) mod 256, read as −128 to 127:
+
+* d = 0: the two are paired.
+* d < 0: the sample packet is behind. It is dropped whole, with no output,
+  and the STATUS bit sample_dropped is set.
+* d > 0: the estimate packet is behind. Its context is dropped with no
+  output, and STATUS bit estimate_dropped is set. The next context is
+  compared in turn.
+
+Pairing waits while either side has nothing unpaired. A dropped PRB is not
+answered on the east port, and layer_tuser lets the demapper see the gap.
+
+Packet framing and errors
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A packet starts on a beat that carries the start mark (estimate_tuser for
+estimates, sample_tuser[8] for samples). Beats outside a packet are
+dropped. This is how each input finds the next packet start after a core
+reset.
+
+* A tlast that comes early ends the packet. The missing beats are taken as
+  zeros, so the packet still has its full length inside the block, and
+  the STATUS bit tlast_error is set.
+* A start mark inside a packet also ends the packet early, as above, and
+  the marked beat starts the next packet.
+* A packet whose tlast does not come on its last beat sets tlast_error,
+  and the beats after its last beat are dropped up to and including the
+  tlast.
+* A header with a layer count outside 2 to 8 sets header_error. Its rows
+  are consumed and dropped, with no power update and no ranking, and its
+  estimate half is freed at once. The PRB still takes a context and is
+  paired with its sample packet, whose samples are consumed and dropped.
+  It is answered in order with 144 beats of zeros in the 2-layer layout
+  (one beat an RE), with its PRB number on layer_tuser.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Samples, estimates, output layers
+     - Q1.15 I and Q, I in the low half of each 32-bit word
+   * - Beam power totals
+     - 20-bit unsigned, saturating
+   * - Gram and lane accumulators
+     - 40-bit two's complement, exact
+   * - Noise variance (header)
+     - 32-bit unsigned, in the Gram's scale (estimate products taken as
+       integers)
+   * - Inversion
+     - FP32, round to nearest even, subnormal inputs and results flushed
+       to zero
+   * - G⁻¹ rows for the lanes
+     - 16-bit I/Q with one exponent per row
+   * - Filter coefficients
+     - 16-bit I/Q with one exponent per layer
+
+In the arithmetic below, h, x and all I/Q values are the signed 16-bit
+integers of the Q1.15 words. RNE(v) rounds v to the nearest integer, ties
+to even, and sat16 clamps to −32768 to 32767.
+
+Beam power
+^^^^^^^^^^
+
+For each row beat, two users' powers p = (I² + Q²) >> 15 are formed, with
+the shift truncating. p is at most 65,536. Fifteen full-scale PRBs fit
+in the 20-bit total. The total of beam b and user u becomes
+min(T + p, 2²⁰ − 1), where T is 0 at a bundle start and the stored total
+otherwise. The bundle start is the header's flag, or the first valid PRB
+after a core reset (the totals-valid flag). The ranker of each PRB reads
+the totals that include that PRB. Powers are formed for all 8 users
+whatever n is. An invalid header adds nothing and leaves the bundle as it
+was.
+
+Ranker
+^^^^^^
+
+K, the beams kept per user, is CONFIG.beams_per_user clamped to 2 to 4.
+Beams enter in order 0 to 63. For each user u below n, the ranker keeps
+the K largest totals in descending order. A new beam is placed after
+every entry whose total is greater than or equal to its own, so an equal
+total keeps the earlier beam ahead.
+
+The merge then takes each user's first entry, users in index order, then
+each user's second entry, and so on to entry K − 1, skipping beams already
+taken, until 16 beams are taken or the lists end. The result is the beam
+list β₀ … β_{m−1}, in that order, with 2 ≤ m ≤ 16.
+
+Gram
+^^^^
+
+For a PRB with n layers and m beams, with h_{k,u} the estimate of beam
+β_k and user u, the lanes form for 0 ≤ i ≤ j < n
+
+   G_ij = Σ_{k=0}^{m−1} conj(h_{k,i}) · h_{k,j} + σ² δ_ij
+
+exactly in 40 bits. The upper triangle is enumerated row by row,
+e = 0 for (0, 0), then (0, 1) … (0, n − 1), (1, 1) and so on, to
+E − 1 = n(n + 1)/2 − 1. Each entry's real and imaginary parts are converted
+to FP32 with round to nearest even. The diagonal's imaginary part is
+exactly 0.
+
+FMA
+^^^
+
+fma(a, b, c) is IEEE 754 binary32 fusedMultiplyAdd, a × b + c rounded once
+to nearest even, with these rules:
+
+* Subnormal inputs are taken as zero of the same sign.
+* A result whose magnitude after rounding is below 2⁻¹²⁶ is flushed to
+  zero, keeping the sign of the exact result.
+* A result too large rounds to infinity.
+* An invalid operation (∞ × 0, or ∞ − ∞) or a NaN input gives 0x7FC00000.
+* An exact zero sum is +0, or −0 when both a × b and c are −0.
+
+Negation in the sequences below flips a sign bit and is exact.
+
+LDLᴴ and inverse
+^^^^^^^^^^^^^^^^
+
+G = Uᴴ D U with U unit upper triangular and D real diagonal. A starts as
+the converted upper triangle of G. All complex values hold FP32 real and
+imaginary parts, and the order of the operations inside each chain below
+is part of the specification.
+
+For each column k = 0 … n − 1 in order:
+
+1. Pivot. d = Re A_kk. If not d > f, d = f and the STATUS bit pivot_floor
+   is set, where f is the pivot floor (see Registers).
+2. Reciprocal. y₀ = 0x7EF311C3 − bits(d), as a 32-bit integer, then three
+   Newton steps, each e = fma(−d, y, 1.0) and y = fma(y, e, y). r_k is the
+   third y.
+3. Scale. For j > k: U_kj.re = fma(A_kj.re, r_k, +0) and
+   U_kj.im = fma(A_kj.im, r_k, +0).
+4. Update. For k < i ≤ j, with a = A_ki before step 3 and u = U_kj:
+
+   * A_ij.re = fma(−a.im, u.im, fma(−a.re, u.re, A_ij.re))
+   * A_ij.im = fma(a.im, u.re, fma(−a.re, u.im, A_ij.im)), for i < j only.
+
+   The diagonal's imaginary part stays 0.
+
+Then V = U⁻¹, unit upper triangular, row by row for i = n − 2 down to 0,
+and for each j > i: v starts as −U_ij, and for t = i + 1 … j − 1 in order
+
+* v.re = fma(U_it.im, V_tj.im, fma(−U_it.re, V_tj.re, v.re))
+* v.im = fma(−U_it.im, V_tj.re, fma(−U_it.re, V_tj.im, v.im))
+
+and V_ij = v. Then for i < t: X_it.re = fma(V_it.re, r_t, +0) and
+X_it.im = fma(V_it.im, r_t, +0).
+
+Finally G⁻¹ = V D⁻¹ Vᴴ, for i ≤ j:
+
+* Off the diagonal, g starts as X_ij, and for t = j + 1 … n − 1 in order
+  g.re = fma(X_it.im, V_jt.im, fma(X_it.re, V_jt.re, g.re)) and
+  g.im = fma(−X_it.re, V_jt.im, fma(X_it.im, V_jt.re, g.im)).
+* On the diagonal, g.re starts as r_i, and for t = i + 1 … n − 1 in order
+  g.re = fma(X_it.im, V_it.im, fma(X_it.re, V_it.re, g.re)); g.im = 0.
+
+The inverse sequencer may interleave independent chains in any order.
+Only the order inside each chain is fixed.
+
+16-bit rows and exponents
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+For each layer l, E_l is the largest biased exponent field among the real
+and imaginary parts of row l of G⁻¹ (entries (l, j) for j ≥ l and the
+conjugates of (j, l) for j < l). Each part becomes the 16-bit mantissa
+M = sat16(RNE(v · 2^(141 − E_l))). A part that is zero gives 0, an
+infinity saturates, and a NaN gives 0.
+Row l of G⁻¹ is then M_lj · 2^(E_l − 141).
+
+The layer's coefficient exponent comes from the diagonal. With D_l the
+biased exponent field of (G⁻¹)_ll, c_l = ⌈(D_l − 126) / 2⌉, so that
+√(G⁻¹)_ll < 2^c_l. This holds because W·Wᴴ = G⁻¹ − σ²G⁻² bounds every
+coefficient of layer l by √(G⁻¹)_ll. A zero diagonal gives D_l = 0.
+
+Filter
+^^^^^^
+
+For each layer l < n and each beam k < m, the lanes form in 40 bits
+
+   F_lk = Σ_{j=0}^{n−1} M_lj · conj(h_{k,j}),
+
+with j in index order. The coefficient is
+C_lk = sat16(RNE(F_lk · 2^(E_l − 126 − c_l))), for the real and imaginary
+parts alike, and any shift. C_lk · 2^c_l approximates the MMSE filter
+coefficient W_lk, whose magnitude stays below 2^15 · 2^c_l.
+
+Data
+^^^^
+
+For each RE and each layer l < n, with x_k the sample of beam β_k,
+
+   y_l = Σ_{k=0}^{m−1} C_lk · x_k
+
+exactly in 40 bits, and the output is sat16(RNE(y_l · 2^c_l)) for the real
+and imaginary parts alike.
+
+Size and schedule
+-----------------
+
+Lane cycles for one PRB with 8 layers and 16 beams:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Complex MACs
+     - LANES = 2
+     - LANES = 3
+   * - Gram: 36 entries of G over 16 beams
+     - 576
+     - 288
+     - 192
+   * - Filter: 8 × 16 coefficients of 8 terms
+     - 1,024
+     - 512
+     - 384
+   * - Data: 144 REs × 8 layers × 16 beams
+     - 18,432
+     - 9,216
+     - 6,912
+   * - Total
+     - 20,032
+     - 10,016
+     - 7,488
+
+Lane i takes every LANES-th entry of G in the Gram phase (entries e with
+e mod LANES = i), and layers i, i + LANES and so on in the filter and data
+phases. In the Gram and filter phases one estimate row is read and
+broadcast to all lanes. In the filter phase each lane holds its current
+row of G⁻¹ (8 entries) in flip-flops, loaded at the start of each round.
+In the data phase all lanes work on the same beam in the same cycle. One
+coefficient word holds the two coefficients that lanes 0 and 1 use
+together. With LANES = 3 the third lane's coefficients (two layers, 32
+words) are kept in flip-flops, and an RE takes 48 cycles.
+
+The phases follow each other with no drain: the next phase's first
+operands are read while the last sums of the previous phase are still in
+the lanes. The ranker (about 100 cycles) and the inversion (at most 1,500
+cycles for 8 layers) run beside the lanes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Organization
+     - Contents and access
+   * - estimate_ram0, estimate_ram1
+     - fakeram7_64x256
+     - 64 × 256 each
+     - one beam per row, user u in bits 32u + 31 to 32u; ping-pong by PRB
+   * - power_ram0 to power_ram2
+     - fakeregfile_64x64
+     - 64 × 64 each
+     - bundle totals, one row per beam, 20 bits per user: users 0 to 2, 3
+       to 5 and 6 to 7, user order from bit 0
+   * - staging_ram0, staging_ram1
+     - fakeregfile_64x64
+     - 64 × 128 together
+     - four REs as received, 16 words each; ram0 holds bits 63 to 0
+   * - coefficient_ram
+     - fakeregfile_128x64
+     - 128 × 64
+     - C as 16-bit I/Q, lanes 0 and 1 in bits 31 to 0 and 63 to 32;
+       ping-pong halves of 64 words
+   * - gram_ram
+     - fakeregfile_128x64
+     - 128 × 64
+     - words 0 to 35 and 36 to 71: two regions, each the upper triangle of
+       G in FP32 (real in bits 31 to 0), then L, D and G⁻¹ in place; words
+       72 to 103: rows of G⁻¹ in 16-bit I/Q with one exponent per row, two
+       entries a word; words 104 to 127: temporaries of the inversion
+
+An estimate half is written from the north port and then read by the
+Gram and filter phases of the same PRB. It is free again when that filter
+phase ends, or when an invalid header is decoded. Each beam's totals take
+one read and one write, four cycles apart, so successive beams never meet
+on one row. The ranker and the read-modify-write share the power
+memories' read port, so estimate_tready is 0 while the ranker reads, and
+the ranker starts only after the last write of the PRB has completed. The
+inversion writes its 16-bit rows only after the filter phase of the
+previous PRB has loaded its last row.
+
+Every macro output is registered before any logic, and every macro input
+comes from a flip-flop. The macros have typical timing views only, so
+their figures are estimates and carry the 10% derate.
+
+Flow control
+^^^^^^^^^^^^
+
+estimate_tready is 0 before a header beat while all four contexts are in
+use or while both estimate halves are held, and during the ranker's read
+of the totals. A third estimate packet therefore waits until the filter
+phase of the older PRB in the estimate memory has ended.
+
+sample_tready is 0 while the four staging slots are full.
+
+When layer_tready is 0, the output buffer fills and the lanes stop at the
+next beam boundary until it drains.
+
+Estimates must lead samples to keep the rate. The Gram, inversion and
+filter of PRB p + 1 take up to about 2,400 cycles after its estimate
+packet ends (257 beats, about 100 cycles of ranking, 288 of Gram, 1,500
+of inversion and 512 of filter at LANES = 2). So the estimate packet of
+PRB p + 1 must end at least 2,400 cycles before the data phase of PRB p
+ends, which is within the first 6,800 cycles of that data phase.
+
+Registers
+---------
+
+The AHB-Lite port is a zero-wait-state slave. ahb_hreadyout is 1 and
+ahb_hresp is OKAY at all times. Registers take word accesses, and a
+narrower write updates only the byte lanes that ahb_hsize and ahb_haddr
+select. Unmapped addresses read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D4D0001
+     - block code and revision
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x00000004
+     - bits 2:0 beams_per_user K (the core clamps it to 2 to 4)
+   * - 0x008
+     - PIVOT_FLOOR
+     - RW
+     - 0x3F800000
+     - bits 30:0 the FP32 pivot floor f, sign taken as 0
+   * - 0x00C
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 clear_errors: writing 1 clears the sticky STATUS bits
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - sticky bits 0 header_error, 1 tlast_error, 2 sample_dropped, 3
+       estimate_dropped, 4 pivot_floor; bit 8 config_busy; bits 31:16
+       prb_count, PRBs answered modulo 2¹⁶
+
+An exponent field of 0 in PIVOT_FLOOR is used as 1 and a field of 255 as
+254, so f is always a positive normal number.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - 0.941 ns
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - fabric_clk
+     - 2.5 ns
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz
+from their own ports, and scan_en and scan_mode are 1. Setup is met at SS
+(0.63 V, 100 °C) with 5% OCV, hold at SS and FF. Power and IR drop are
+taken at TT.
+
+core_rst_n is synchronized by two flip-flops on core_clk, for its
+assertion and its release alike, because an asynchronous clear of the
+handshake outputs could change them just as a neighbour samples them.
+The synchronized reset clears sample_tready, estimate_tready and
+layer_tvalid at the next edge, and every other core register one cycle
+later, so that no beat is taken or given by logic in reset. In scan_mode
+the synchronizer's output follows the reset port. ASAP7's scan
+flip-flops have no asynchronous reset, so every core register is reset
+synchronously.
+
+A core reset alone clears all core state and every PRB in flight. While
+it lasts, sample_tready, estimate_tready and layer_tvalid are 0. After it,
+each input drops beats up to its next packet start, and pairing resumes
+by PRB number. The registers keep their values, and the core takes the
+configuration again before it accepts the first estimate beat. The core
+reset also reaches fabric_clk through a synchronizer, which holds the
+mirrored status at its reset values until the first status transfer
+after release.
+
+fabric_rst_n is released synchronously to fabric_clk, as AHB-Lite
+requires, so it serves directly as the fabric domain's synchronous reset
+and is timed like the other AHB inputs. A transfer in the first cycle
+after it rises is taken. A fabric reset alone returns the registers to
+their defaults, and the core applies the new values only between PRBs:
+each PRB uses the configuration in force when its header was accepted.
+
+Configuration reaches core_clk through a four-phase request and
+acknowledge handshake with two-flop synchronizers, and the core takes a
+new configuration only between PRBs. Status returns the same way, in
+transfers that repeat while the core runs. These handshakes, the core
+reset synchronizer and the core reset's synchronizer into fabric_clk are
+the only crossings.
+
+One clock gate per unit stops it when idle, and synthesis infers gates on
+register enables. Each unit gate is enabled by the unit's busy signal,
+the synchronized core reset or scan_en, so that a reset reaches idle
+units and every register shifts in scan.
+
+Every flip-flop is a scan flip-flop, except those of the synchronizers.
+Chains hold at most 300 flip-flops, each chain in one clock domain. The
+scan ports stand in the RTL, with outputs at 0 until the chains are
+stitched.
