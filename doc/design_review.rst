@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second review of the plan followed.
+Each finding below gives its failing case, its severity, the fix that the
+specification now carries (or the reason for none), and the testbench run
+or flow run that covers it. Runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fixed lane order of Gram(p), data(p − 1), filter(p), Gram(p + 1),
+       data(p) never answers the last PRB before a gap: data(5) of a
+       six-PRB workload waits for Gram(6). A source that sends estimates
+       0, samples 0, estimates 1 deadlocks once staging fills.
+     - high
+     - The lane sequencer picks the next phase at each RE boundary by
+       priority (filter, Gram, data of the oldest filtered PRB), so a
+       data phase never waits for a later PRB. The specification states
+       how far estimates must lead samples.
+     - +test=single, +test=gap, +test=in_order
+   * - 2
+     - A 2-layer PRB with 4 beams followed by an 8-layer PRB leaves the
+       lanes idle while the FMA inverts, so that PRB takes about 10,500
+       cycles.
+     - medium
+     - gram_ram holds G in two regions, so that Gram(p + 1) runs during
+       inversion(p). The inversion is bounded at 1,500 cycles for 8
+       layers.
+     - +test=mixed, which prints FIGURE prb_cycles_mixed
+   * - 3
+     - A context tied to the two estimate halves is overwritten by packet
+       p + 2 during data(p), and the east stream loses alignment when n
+       differs.
+     - medium
+     - A four-entry context queue, indexed apart from the memory halves.
+     - +test=mixed, +test=layers
+   * - 4
+     - A coefficient exponent taken from the first filter sum saturates a
+       later, stronger beam. One taken from the worst case loses 7 of 16
+       bits.
+     - medium
+     - The exponent of layer l comes from the FP32 diagonal of G⁻¹,
+       because W·Wᴴ = G⁻¹ − σ²G⁻² bounds every coefficient of the layer.
+       Coefficients beyond 16 bits saturate.
+     - +test=numerics, model self-test
+   * - 5
+     - A header with n outside 2 to 8 gives no output beats for n = 0, and
+       its estimate half is never freed, so the north port stops.
+     - medium
+     - An invalid PRB is answered with 144 beats of zeros in the 2-layer
+       layout. Its half is freed when the header is decoded, and its rows
+       and samples are dropped.
+     - +test=errors (n = 0, 1 and 9)
+   * - 6
+     - After a core reset alone, the block takes the next estimate beat as
+       a header and the streams stay paired with the wrong PRBs.
+     - high
+     - The header carries a PRB number and estimate_tuser marks it.
+       sample_tuser carries the PRB number and a start mark. After a core
+       reset each input drops beats to its next start, and pairs form on
+       equal numbers only.
+     - +test=core_reset
+   * - 7
+     - A transfer in the first AHB cycle after fabric_rst_n rises meets
+       logic still held by a two-flop release and is lost with an OKAY
+       response.
+     - high
+     - fabric_rst_n is the fabric domain's synchronous reset directly,
+       timed as an AHB input.
+     - +test=fabric_reset
+   * - 8
+     - Mirrored status keeps its old value during a core reset and for a
+       few fabric cycles after it.
+     - medium
+     - The core reset is synchronized into fabric_clk and holds the mirror
+       at its reset values until the first status transfer after release.
+     - +test=core_reset
+   * - 9
+     - Bundle totals survive a core reset, power-up and scan shift, so the
+       next PRB without a bundle start adds to old or unknown totals.
+     - medium
+     - A totals-valid flag, cleared by core reset, makes the first valid
+       PRB after it a bundle start.
+     - +test=core_reset, the four-state simulation from power-up
+   * - 10
+     - Unit clock gates shut idle units, so the synchronous reset never
+       reaches them and an idle FMA keeps its flags through a reset.
+     - high
+     - Each unit gate is enabled by its busy signal, the core reset or
+       scan_en.
+     - +test=core_reset (reset while units are idle)
+   * - 11
+     - With a synchronous reset, sample_tready, estimate_tready and
+       layer_tvalid are still 1 at the first edge after core_rst_n falls,
+       so a beat moves while the logic is in reset.
+     - medium
+     - Superseded by second review case 5: the reset is synchronized for
+       assertion too, the three handshake flip-flops clear at the first
+       edge after the synchronizer and every other register one cycle
+       later, so no beat moves while logic is in reset.
+     - +test=core_reset
+   * - 12
+     - At LANES = 3 an RE takes 48 cycles, not 42.7, and the filter phase
+       needs 1.5 gram_ram words a cycle against one read port.
+     - medium
+     - Each lane holds its current G⁻¹ row in flip-flops, loaded at the
+       start of each round. The 48-cycle RE is accepted because a PRB
+       still takes 7,488 cycles.
+     - synthesis at both values of LANES, +test=workload at the chosen one
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The order of PRB numbers was undefined. With numbers restarting per
+       slot (0 to 45, then 0), estimate 0 of the next slot arrives while
+       samples are at 45 and is taken as behind, so a valid packet is
+       dropped in every slot.
+     - high
+     - The PRB number is a per-instance packet count modulo 256, equal on
+       both streams, compared by signed 8-bit difference with the other
+       stream's oldest unpaired packet.
+     - +test=errors (number wrap from 255 to 0)
+   * - 2
+     - Beam power had no scale. Unscaled \|h\|² saturates a 20-bit total
+       from an amplitude of 0.031, so weak early beams tie with strong
+       later ones and win by the tie rule.
+     - high
+     - \|h\|² is shifted right by 15 bits, truncated, before it is
+       added. Fifteen full-scale PRBs fit.
+     - +test=layers (strong beams after weaker ones), model self-test
+   * - 3
+     - After a dropped packet or a core reset the demapper cannot tell
+       which PRB it receives, and a layer packet cut by a reset merges with
+       the next one.
+     - medium
+     - layer_tuser carries the PRB number on every beat and a first-beat
+       mark.
+     - +test=errors, +test=core_reset
+   * - 4
+     - After a core reset the sample port cannot find a packet start: the
+       PRB number is on every beat and only tlast marks an end.
+     - high
+     - sample_tuser[8] marks the first beat of each sample packet, and
+       beats are dropped after a reset until it is seen.
+     - +test=core_reset (reset between packets and within an RE)
+   * - 5
+     - An asynchronously cleared sample_tready or layer_tvalid can change
+       just as a neighbour samples it, which static timing cannot bound.
+     - medium
+     - The core reset is synchronized for assertion and release. The
+       handshake flip-flops clear synchronously, one cycle before the rest
+       of the core.
+     - +test=core_reset, the crossing check of sign-off
+   * - 6
+     - Invalid headers take contexts but free their estimate halves, so a
+       fifth PRB can be accepted while four contexts are in use.
+     - high
+     - estimate_tready is 0 before a header while all four contexts are in
+       use.
+     - +test=errors (consecutive invalid headers with estimates far ahead)

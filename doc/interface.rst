@@ -1,0 +1,199 @@
+mmse_detector interface
+=======================
+
+This document tells you what the block does at its ports and registers,
+fully enough to verify it. The formats and the arithmetic are in the
+specification. Where two requests can meet on one address or resource,
+the outcome is given here, or it is stated that the order is free and
+cannot be seen at the ports.
+
+Streams
+-------
+
+All three streams are AXI4-Stream on core_clk. A beat moves in a cycle in
+which tvalid and tready are both 1. tready and tvalid outputs come
+straight from flip-flops, and each input has a two-entry skid buffer, so
+tready may fall one cycle after the block is full without losing a beat.
+
+Estimates (north)
+^^^^^^^^^^^^^^^^^
+
+estimate_tready is 0:
+
+* before a header beat while all four contexts are in use, while both
+  estimate halves are held, or while no configuration has been taken
+  since the core reset;
+* while the ranker reads the power totals (64 cycles after the last row
+  of each valid packet, plus the read-modify-write drain);
+* while the block pads a short packet with zeros;
+* during a core reset.
+
+Within a packet, rows are taken at one beat a cycle. A valid packet
+occupies one estimate half from its header until the end of its filter
+phase. An invalid header (layer count outside 2 to 8) frees its half at
+once, but keeps a context until its zeros have been sent.
+
+Samples (west)
+^^^^^^^^^^^^^^
+
+sample_tready is 0 while the four staging slots hold REs that the data
+phase has not finished, and during a core reset. A sample packet that
+waits for its estimates stays in staging and stops the port once four of
+its REs are held. This is why estimates must lead samples, as the
+specification's flow-control section gives.
+
+Layers (east)
+^^^^^^^^^^^^^
+
+layer_tvalid rises when the first RE of a paired PRB has been equalized.
+If layer_tready is 0, the output buffer fills and the lanes stop at the
+next beam boundary, which delays the data phase but loses nothing. Each
+answered PRB gives exactly 144 · ⌈n/2⌉ beats with tlast on the last, and
+an invalid one 144 beats of zeros. layer_tuser[7:0] is the PRB number on
+every beat, and layer_tuser[8] marks the first beat.
+
+Pairing by PRB number
+^^^^^^^^^^^^^^^^^^^^^
+
+PRBs are answered in the order in which they are paired. Pairs are formed
+in arrival order of both streams. When the oldest unpaired sample packet
+has number S and the oldest unpaired context has number P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - (S − P) as signed 8 bits
+     - Outcome
+   * - 0
+     - paired; the PRB is answered after the PRBs paired before it
+   * - negative
+     - the sample packet is dropped whole, STATUS.sample_dropped is set,
+       and the next sample packet is compared
+   * - positive
+     - the context is dropped, STATUS.estimate_dropped is set, and the
+       next context is compared
+
+A dropped PRB gives no beats on the east port. Its estimate half is freed
+after its last row has arrived. A dropped estimate packet with a valid
+header has still added its powers to the bundle totals, because the
+totals are formed before the pairing is known.
+
+Shared resources inside the block
+---------------------------------
+
+None of these conflicts can be seen at the ports except as the stalls
+listed above. They are given here because they fix the order of events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - estimate halves
+     - the estimate writer's rows of PRB p + 1 and the Gram and filter
+       reads of PRB p
+     - never on one half: a half belongs to one PRB from its header to
+       the end of its filter phase, and a header waits for a free half
+   * - power memories' read port
+     - the read-modify-write of a packet's rows and the ranker's 64 reads
+     - the ranker starts after the last write of the packet, and
+       estimate_tready is 0 while it reads, so they never meet
+   * - power memory rows
+     - the read and the write of one beam's totals
+     - four cycles apart, so successive beams never meet on one row
+   * - gram_ram write port
+     - converted Gram entries of PRB p + 1 and the inversion's results of
+       PRB p
+     - the inversion wins, and the Gram entry waits; the lanes stop at a
+       beam boundary if the converter is full
+   * - gram_ram read port
+     - the filter phase's row loads and the inversion's operand reads
+     - the row load wins, and the inversion waits one cycle
+   * - gram_ram regions
+     - Gram(p + 1) and the inversion of PRB p
+     - PRBs alternate between the two regions, and a Gram phase waits
+       until its region's last inversion is done
+   * - 16-bit rows of G⁻¹
+     - the inversion of PRB p + 1 and the filter of PRB p
+     - the inversion writes its rows only after the filter of PRB p has
+       loaded its last row
+   * - coefficient halves
+     - the filter of PRB p + 1 and the data phase of PRB p
+     - halves alternate by PRB; a filter phase starts only when its half
+       has been read for the last time by the data phase before, so the
+       last reads of data(p − 1) are in flight while filter(p + 1) writes
+       the other half
+   * - staging ring
+     - writes of new beats and reads of the data phase
+     - a slot is written only after the data phase has released it
+   * - context queue
+     - a header of PRB p + 4 and the contexts of p to p + 3
+     - the header waits (estimate_tready 0) until a context is free
+
+Registers
+---------
+
+The AHB-Lite slave on fabric_clk has zero wait states. ahb_hreadyout is
+always 1 and ahb_hresp always OKAY, also during a fabric reset. Read data
+comes from a register loaded at the end of the address phase. A read in
+the address phase that follows a write to the same register returns the
+written value. The register map is in the specification.
+
+Configuration (CONFIG, PIVOT_FLOOR, CONTROL.clear_errors) reaches the core
+in a handshake of about ten core cycles and four fabric cycles.
+STATUS.config_busy is 1 from a write until the core has taken it. A PRB
+uses the configuration in force when its header is accepted. A write that
+lands while a header is being accepted takes effect from the next
+header, and the order is not visible otherwise. clear_errors clears the
+sticky bits when it reaches the core. An error event in the same core
+cycle sets its bit again.
+
+STATUS is a mirror of the core's status, renewed by transfers that repeat
+while the core runs, so a STATUS read lags the core by up to about twenty
+fabric cycles.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+core_rst_n is synchronized by two core_clk flip-flops for assertion and
+release alike. At the first edge after the synchronizer's output falls,
+sample_tready, estimate_tready and layer_tvalid become 0. At the next edge
+every other core register is reset. A beat that moved at the first edge
+was taken or given by logic that was not yet in reset.
+
+During the reset every PRB in flight is lost, the bundle totals become
+invalid and the sticky status and PRB count return to 0. A layer packet
+that was being sent never gets its tlast. The fabric domain keeps its
+registers, and STATUS reads as 0 from about two fabric cycles after
+core_rst_n falls until the first status transfer after release.
+
+After release the core takes the configuration again before it accepts
+the first estimate beat. Each input then drops beats until its next
+start mark: a header on the north port, and sample_tuser[8] on the west
+port. A beat in the first cycle after the reset ends is taken if its port
+shows tready. Pairing resumes by PRB number, and the first valid PRB is a
+bundle start.
+
+Fabric reset alone
+^^^^^^^^^^^^^^^^^^
+
+fabric_rst_n is the fabric domain's synchronous reset. The registers
+return to their reset values and the fabric side sends them to the core,
+which applies them from the next header on. Traffic keeps flowing. A
+transfer in the first fabric cycle after fabric_rst_n rises is taken.
+During the reset the slave answers OKAY with zero read data, and an AHB
+master must not start transfers, as AHB-Lite requires.
+
+Scan
+----
+
+In shift mode scan_en and scan_mode are 1, every clock gate passes the
+clock and the core reset synchronizer's output follows core_rst_n. The
+synchronizers alone are not on a chain. scan_out is 0 until the chains
+are stitched.
