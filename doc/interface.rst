@@ -170,8 +170,10 @@ was taken or given by logic that was not yet in reset.
 During the reset every PRB in flight is lost, the bundle totals become
 invalid and the sticky status and PRB count return to 0. A layer packet
 that was being sent never gets its tlast. The fabric domain keeps its
-registers, and STATUS reads as 0 from about two fabric cycles after
-core_rst_n falls until the first status transfer after release.
+registers. STATUS reads as 0, except config_busy, from about two fabric
+cycles after core_rst_n falls until the first status transfer after
+release. config_busy stays 1 until the core has taken the configuration
+again.
 
 After release the core takes the configuration again before it accepts
 the first estimate beat. Each input then drops beats until its next

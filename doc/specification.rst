@@ -449,8 +449,9 @@ For each layer l < n and each beam k < m, the lanes form in 40 bits
 
 with j in index order. The coefficient is
 C_lk = sat16(RNE(F_lk · 2^(E_l − 126 − c_l))), for the real and imaginary
-parts alike, and any shift. C_lk · 2^c_l approximates the MMSE filter
-coefficient W_lk, whose magnitude stays below 2^15 · 2^c_l.
+parts alike, and any shift. With h taken as h/2¹⁵ and G as G/2³⁰,
+C_lk · 2^c_l approximates the MMSE filter coefficient W_lk, whose
+magnitude stays below 2¹⁵ · 2^c_l.
 
 Data
 ^^^^
