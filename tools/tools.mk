@@ -1,0 +1,17 @@
+# Tool commands of the flow
+
+THREADS := 4
+
+# synthesis, by a Tcl script that takes its inputs from the environment
+SYNTHESIS := gatesyn tools/synthesis.tcl
+SYNTHESIS_EFFORT := high
+
+# the router, which runs the layout stages as OpenROAD Tcl
+ROUTER := laypnr -threads $(THREADS) -exit
+
+# simulator and equivalence check
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck --config
+
+# versions, which count in the content sums
+TOOL_VERSIONS := gatesyn 0.19.0; laypnr 0.25.0; poppy 2026-12-14; eqcheck 0.14.0
