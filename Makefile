@@ -1,0 +1,100 @@
+# mmse_detector implementation
+
+include tools/tools.mk
+
+TOP := mmse_detector
+DESIGN := design.json
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# sources from the design description, unless given on the command line
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+PARAMETERS ?=
+SLICE_TABLE ?= flow/slices.tsv
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+STAGES := floorplan pins macros grid scan slices global_place detail_place
+
+.PHONY: all synth $(STAGES) place picture check-floorplan early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content sums
+# A step runs again when the content of its inputs changes, whatever their dates: each sum file is
+# rewritten only when the sum differs, and the step's result depends on the sum file alone.
+define content_sum
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL) tools/synthesis.tcl constraints/func.sdc
+$(SYNTH_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
+	@test -n "$(RTL)" || { echo "no RTL: $(DESIGN) is missing or names no files"; exit 1; }
+	$(call content_sum,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTHESIS_EFFORT) $(PARAMETERS) $(TOP))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sum
+	@echo "synthesis of $(TOP)"
+	@start=$$(date +%s); \
+	SYNTH_OUTPUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTHESIS_EFFORT) THREADS=$(THREADS) \
+	$(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/synth.time
+	@grep "^Synthesis:" $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# layout stages, each on the database of the one before
+floorplan_INPUT := $(NETLIST)
+pins_INPUT := $(FLOW_DIR)/floorplan.odb
+macros_INPUT := $(FLOW_DIR)/pins.odb
+grid_INPUT := $(FLOW_DIR)/macros.odb
+scan_INPUT := $(FLOW_DIR)/grid.odb
+slices_INPUT := $(FLOW_DIR)/scan.odb $(SLICE_TABLE)
+global_place_INPUT := $(FLOW_DIR)/slices.odb constraints/func.sdc
+detail_place_INPUT := $(FLOW_DIR)/global_place.odb constraints/func.sdc
+
+define stage
+$(FLOW_DIR)/$(1).sum: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON) FORCE
+	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON),$(TOOL_VERSIONS) $(THREADS) $(NETLIST) $(SLICE_TABLE))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
+	NETLIST=$(NETLIST) SLICE_TABLE=$(SLICE_TABLE) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	    || { grep -E "ERROR|Error" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+$(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+
+place: detail_place
+	@cat $(FLOW_DIR)/detail_place.timing.txt
+
+# picture of the placed layout, drawn by OpenROAD
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+picture: $(FLOW_DIR)/layout.png
+
+# the floorplan and scan targets, held against the placed design
+check-floorplan: $(FLOW_DIR)/detail_place.odb
+	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(ROUTER) scripts/check_floorplan.tcl
+
+# constraints and taps, in every mode
+early: $(FLOW_DIR)/detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff-early
+
+ci: place check-floorplan early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early
+
+FORCE:

@@ -1,0 +1,359 @@
+mmse_detector floorplan
+=======================
+
+The block is laid out flat on ASAP7 in a 3:2 die. Its nine memories sit where
+the data flow of the specification needs them, with their pins facing the
+logic that they serve, and the logic fills three bands between them: the
+estimate path in the north, the MAC lanes in the middle and the inversion in
+the south.
+
+::
+
+                             estimate_* pins
+   +--------------+---------+--------------+----+----+----+----------------+
+   | estimate_ram0| writer  | estimate_ram1| p0 | p1 | p2 | beam power,    |
+   |     MY >     |channel  |     < R0     | MY>| MY>| MY>| ranker         |
+   |              |         |              +----+----+----+                |
+   +--------------+---------+--------------+                               |
+   | capture | staging | lane 0 slices >>>       | coeff. | output         |
+   | column  | 0 MY >  | lane 1 slices >>>       | R0 <   | scaler         |
+   |         | 1 MY >  | lane sequencer          |        |                |
+   |         |         | FMA slices >>>  | gram  | inverse sequencer       |
+   |         |         |                 | R0 <  |                         |
+   | registers, synchronizers, reset control and scan ports                |
+   +-----------------------------------------------------------------------+
+                   ahb_*, clocks, resets and scan ports
+
+The ``sample_*`` pins line the west edge beside the capture column, and the
+``layer_*`` pins the east edge beside the output scaler. The arrows show the
+side that each memory's pins face and the direction of the register slices.
+
+Die
+---
+
+The die is sized from the synthesized netlist. The floorplan stage adds up
+the area of the standard cells, with every register that becomes a scan
+flip-flop counted at the area of its ``SDFH`` twin, the area of the memories
+and the area of the taps, and takes the core at 53% utilization:
+
+   A_core = (A_cells + A_memories + A_taps) / 0.53
+
+The die is the core with a margin m = 2.16 µm on every side (eight rows), and
+its width is 1.5 times its height. With h the core height,
+
+   1.5 h² + m h − A_core = 0
+
+The core height is rounded to whole rows (0.27 µm) and the width to whole
+sites (0.054 µm). The taps depend on the core, and the stage counts one every
+two tap distances in each row and one at each end, so it works the size out
+three times. The cuts at the memories make ``tapcell`` place up to a third
+more or fewer, which moves the utilization by about 0.1%.
+
+Memories
+--------
+
+Every memory pin lies on one vertical edge, on M4, at x = 0 in R0. R0 puts
+the pins west and MY puts them east. No memory is turned by 90°.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (µm)
+     - Orientation
+     - Pins face
+     - Place
+   * - estimate_ram0
+     - fakeram7_64x256
+     - 33.25 × 46.8
+     - MY
+     - east, the writer channel
+     - north-west corner
+   * - estimate_ram1
+     - fakeram7_64x256
+     - 33.25 × 46.8
+     - R0
+     - west, the writer channel
+     - north, east of the channel
+   * - power_ram0 to power_ram2
+     - fakeregfile_64x64
+     - 8.36 × 28
+     - MY
+     - east, beam power and ranker
+     - north edge, in a row east of estimate_ram1
+   * - staging_ram0, staging_ram1
+     - fakeregfile_64x64
+     - 8.36 × 28
+     - MY
+     - east, the lanes
+     - stacked east of the capture column, centred on the middle band
+   * - coefficient_ram
+     - fakeregfile_128x64
+     - 8.36 × 33.6
+     - R0
+     - west, the lanes
+     - west of the output scaler, centred on the middle band
+   * - gram_ram
+     - fakeregfile_128x64
+     - 8.36 × 33.6
+     - R0
+     - west, the FMA slices
+     - south band, at 62% of the core width
+
+The two estimate memories face each other across the writer channel, which
+holds the row assembly and the read multiplexer, so that the 256-bit rows
+run south from the channel into the lanes. The memories in the north row are
+flush with the core's top edge and estimate_ram0 with its west edge, so that
+no short row pieces are left beside them.
+
+The macros stage finds each memory in the netlist by its wrapper
+(``estimate_ram0.macro`` or ``estimate_ram0/macro``), places it on the site
+and row grid, gives it a halo of 1.08 µm left and right and 0.54 µm above and
+below, and fixes it. The stage fails if a memory is missing, lies outside the
+core or off the manufacturing grid, overlaps another, is not fixed or is
+turned by 90°. It places the taps last (``TAPCELL_ASAP7_75t_L``, tap distance 25 µm,
+and at each row end), since the memories and their halos cut the rows.
+
+Channels
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (µm)
+     - Holds
+   * - writer channel
+     - 21.6
+     - the row register, the registered read data of both estimate
+       memories and the read multiplexer, about 1,000 flip-flops and their
+       logic, at about half density over the memories' height
+   * - between the power memories
+     - 5.4
+     - the buffers of the pins that face it, on 3.24 µm of rows inside the
+       halos
+   * - capture column
+     - 16.2
+     - the west port's skid buffer and the staging write registers; it is
+       wider than 14 µm so that its row pieces beside the staging memories
+       take taps
+   * - output scaler column
+     - 24.3
+     - the output scaler and the east port
+   * - south strip
+     - 10.8
+     - the registers, the synchronizers, the reset control and the scan
+       ports, below the Gram memory
+
+The two channels between the power memories carry placement blockages. They
+are hard during global placement, so that no logic lands there, and turn soft
+before legalization, so that the pins' buffers and later the hold buffers can
+still go there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Stretch
+   * - ``sample_*``
+     - west
+     - M4
+     - the middle band, from the south strip up to the estimate memories
+   * - ``estimate_*``
+     - north
+     - M5
+     - over the writer channel, inside the memories' halos
+   * - ``layer_*``
+     - east
+     - M4
+     - the middle band
+   * - ``ahb_*``, ``core_clk``, ``fabric_clk``, ``core_rst_n``,
+       ``fabric_rst_n``, ``scan_*``
+     - south
+     - M5
+     - the whole edge, 5 µm clear of the corners
+
+A port that matches none of these patterns stops the pins stage. The router
+places the pins within their stretches for the shortest wires.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows, straps on M8 (horizontal)
+and M9 (vertical), and via stacks from the rails and from the memories' M4
+supply pins up to M9. M3 to M7 carry only signals and the stacks. The M9
+straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (µm)
+     - Pitch (µm)
+     - Rule
+   * - M1, M2
+     - 0.018
+     - 0.54 a net
+     - followpin rails, VSS at the core's bottom edge
+   * - M8
+     - 0.144
+     - 11.34 a net
+     - each strap over a rail of its own net, VSS 5.67 µm above VDD
+   * - M9
+     - 0.8
+     - 7.2 a net
+     - VDD and VSS alternate every 3.6 µm
+
+The M9 pitch follows from the narrowest memory. Its M4 supply pins span
+8.22 µm, and a strap of each net lies wholly over them wherever the memory
+sits if the pitch plus the strap width is no more than that (7.2 + 0.8).
+
+The M8 straps are narrower than a rail's share of the row, so that the stacks
+from the rails of the other net, 0.27 µm away, clear them by 0.178 µm. The
+pitch of 42 rows keeps every strap over a rail of its own net, and the stacks
+from that rail join the strap where they pass through it. The grid generator
+can't build such straps, because it takes M8 for the first strap layer above
+the rails and then finds no way down from it beside the memories, so the grid
+stage draws them itself, cut around the memories' halos and the other net's
+metal. A strap piece that no stack of its own net passes is left out.
+
+The stacks from the rails keep to two columns of cuts, so that each costs M3
+to M7 only a few tracks. Every via array from M2 up has a cut pitch of 0.114 µm,
+which the rules of V6 and V8 need. The technology gives M8 and M9 no resistance;
+the flow sets them to the extraction rules' 8.4 and 8.9 Ω/µm with the other
+layers' values, so that drop analysis can run.
+
+The grid stage fails if a supply pin of any cell or memory is left without
+its net, or if ``check_power_grid`` finds a piece of VDD or VSS that is not
+joined to the rest.
+
+Scan flip-flops
+---------------
+
+After the grid, the scan stage makes every ``DFFHQNxN`` register an
+``SDFHxN`` of the same threshold voltage and name, with its shift enable on
+``scan_en``. The flip-flops of the two-flop synchronizers (registers named
+``*sync.stage1_q`` and ``*sync.stage2_q``) stay plain. Until the chains are
+stitched, each scan input takes the flip-flop's own output, so that no data
+pin is left untimed. The clock gates that synthesis infers have their test
+input tied low; the stage wires it to ``scan_en``, so that every register
+shifts, and removes the tie cells that are left without a load.
+
+Register slices
+---------------
+
+Datapath registers are placed as bit-ordered slices before global
+placement, and fixed. A slice is one register word in a column, its lowest
+bit in the lowest row and one bit a row, and a datapath's words run west to
+east in the order of its stages. The slices stage reads its table,
+``flow/slices.tsv``, one slice a line, tab-separated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - slice
+     - a name for reports
+   * - x, y
+     - the lowest bit's place, as shares of the core width and height
+       from its lower-left corner
+   * - register
+     - the register word as the netlist names it, without the bit
+       (``lane[0].u_lane.product_rr_q``)
+   * - bits
+     - ``high:low``, or empty for all bits of the word
+
+Each bit goes to the first free site at or east of its column in its row,
+past taps and earlier slices. The stage fails if a register of the table is
+missing from the netlist or finds no row. The table holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slices
+     - Words
+     - Place
+   * - capture
+     - the skid buffer's two entries and capture word, and the staging
+       write data
+     - the capture column, from 20% of the core height
+   * - lanes 0 and 1
+     - operands, the four products, the two terms and the two sums
+     - the middle band from 20% of the core width, lane 0 above lane 1
+   * - FMA
+     - operands, the F1 rows and addend, F2, F3 and the result
+     - the south band from 25% of the core width, toward the Gram memory
+   * - ranker
+     - each user's four totals with their beams above them
+     - the north-east, east of the power memories
+
+Between the stages of a datapath the table leaves room for the logic that
+joins them: a tenth of the core width after the lanes' and the FMA's
+operands for the multipliers, and 2.5 to 6% after the later stages for the
+adders and shifters. The ranker's columns stand a quarter column apart for the
+compares. Repair leaves fixed cells as they are, so the stage gives every
+slice register its LVT twin, which has the same size and pins.
+
+Results
+-------
+
+From ``make place`` on the RTL with LANES = 2, whose synthesis gave 47,549
+cells and 12,614 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells after the scan swap
+     - 8,566 µm²
+   * - memories
+     - 4,844 µm²
+   * - taps
+     - 3,780
+   * - core
+     - 196.452 × 129.600 µm
+   * - die
+     - 200.772 × 133.920 µm
+   * - utilization at the scan stage, and placed
+     - 53.1%, 53.9%
+   * - placed cells, taps aside
+     - 50,084
+   * - setup WNS and TNS at SS, placed
+     - −8.1 ps, −14.8 ps
+
+The same run with placement seeds 2 and 3 gave −7.5 and −47.9 ps, so expect
+some 40 ps of spread from one draw to the next.
+
+Clock plan
+----------
+
+The clock trees are planned with clock tree synthesis, in a later stage.
+
+Running the flow
+----------------
+
+``make place`` runs synthesis and the stages floorplan, pins, macros, grid,
+scan, slices, global_place and detail_place, each on the database of the one
+before. Each stage writes ``build/flow/STAGE.odb`` and ``STAGE.def``, its log
+and its run time. A stage runs again only when the content of its inputs
+(the previous database, its script, the common settings) changes, whatever
+their dates. Both placement stages read the functional constraints and stop
+if a constraint matches nothing or ``check_setup`` finds an unconstrained
+end point. Detailed placement stops if ``check_placement`` finds a fault, and
+writes the placed timing by unit to ``build/flow/detail_place.timing.txt``.
+
+``make check-floorplan`` holds the placed design to this document: die ratio,
+utilization, memory orientations and the side their pins face, the
+channels' contents, the pins' edges and layers, the supply layers, the scan
+flip-flops and, once they are stitched, the chains (at most 300 flip-flops,
+one clock each). ``make early`` runs the sign-off command's early checks of
+constraints and taps on the placed design. ``make picture`` draws the
+placed layout.
