@@ -18,7 +18,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
-.PHONY: all synth $(STAGES) place picture check-floorplan early ci clean FORCE
+.PHONY: all synth $(STAGES) place picture check-floorplan early bench model-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -92,9 +92,18 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb
 early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff-early
 
-ci: place check-floorplan early
+# testbench and its mutants, by the sign-off command
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench
+
+# the model's self-test
+model-selftest:
+	SELFTEST_SIM="$(SIMULATOR_SELFTEST)" model/run_selftest.sh
+
+ci: bench place check-floorplan equivalence early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence
 
 FORCE:
