@@ -51,7 +51,8 @@ foreach parameter $env(SYNTH_PARAMETERS) {
 read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+synthesize -effort $env(SYNTH_EFFORT) -stages $output/hints
+write_hints $output/hints
 
 # results
 write_netlist $output/$env(SYNTH_TOP).v

@@ -11,7 +11,11 @@ ROUTER := laypnr -threads $(THREADS) -exit
 
 # simulator and equivalence check
 SIMULATOR := poppy
+SIMULATOR_SELFTEST := poppy sim --top model_selftest --seed 1 -f
 EQUIVALENCE := eqcheck --config
 
 # versions, which count in the content sums
 TOOL_VERSIONS := gatesyn 0.19.0; laypnr 0.25.0; poppy 2026-12-14; eqcheck 0.14.0
+
+# equivalence of the placed netlist with the RTL
+include tools/equivalence.mk
