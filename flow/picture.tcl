@@ -13,9 +13,9 @@ foreach master $memory_masters {
 }
 read_def $def
 
-# cells and memories over the rails, without the M8 and M9 straps
+# cells and memories alone, without rails, straps or wires
 set options {}
-foreach layer {M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$options $image
+save_image -resolution 0.25 {*}$options $image

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup slack at SS on
+core_clk, from the placed design with estimated wires unless the stage says
+otherwise. Hold, overflow and DRC counts come only from routed runs, so they
+are blank until the first route. Area is the standard-cell area after
+placement, without taps and memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (µm²)
+   * - `r01 <r01_lanes.rst>`_
+     - a8e97a2
+     - synthesis, LANES = 2 and 3
+     - −2 and −112 (estimate)
+     -
+     -
+     -
+     -
+     - 47,444 and 56,739
+     - 7,550 and 9,076
+   * - `r02 <r02_synthesis_effort.rst>`_
+     - before c4573ff
+     - synthesis, medium and high effort
+     - −121 and −2 (estimate)
+     -
+     -
+     -
+     -
+     - 48,870 and 47,549
+     -
+   * - `r03 <r03_slices.rst>`_
+     - before c4573ff
+     - detailed placement, three seeds per slice flavour
+     - −7.7, 0.0, −9.6 (means)
+     -
+     -
+     -
+     -
+     - 50,084
+     -
+   * - `r04 <r04_trial_placement.rst>`_
+     - c4573ff
+     - detailed placement
+     - −28.9
+     - −69.5
+     -
+     -
+     -
+     - 50,087
+     - 7,826
