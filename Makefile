@@ -18,7 +18,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
-.PHONY: all synth $(STAGES) place picture check-floorplan early bench model-selftest ci clean FORCE
+.PHONY: all synth $(STAGES) place picture check-floorplan early bench bench-sim model-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -96,6 +96,10 @@ early: $(FLOW_DIR)/detail_place.odb
 BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench
+
+# the testbench in the four-state simulator
+bench-sim:
+	BENCH_SIMULATOR="$(SIMULATOR_BENCH)" scripts/run_bench.sh $(BUILD)/bench-sim
 
 # the model's self-test
 model-selftest:
