@@ -60,3 +60,13 @@ placement, without taps and memories.
      -
      - 50,087
      - 7,826
+   * - `r05 <r05_checks_on_bad_inputs.rst>`_
+     - 7589289
+     - the project's checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
