@@ -21,9 +21,13 @@ Size
 ----
 
 The size parameter is the number of MAC lanes, ``LANES``, accepted 2 or 3.
-It was set after the first synthesis to the value whose placed cell count
-comes nearest 49,000 (see Size and schedule below). ``SCAN_CHAINS`` gives
-the number of scan chains C.
+It is set to 2, the value whose placed cell count comes nearest 49,000.
+Synthesis gave 47,444 cells at LANES = 2 and 56,739 at LANES = 3, and the
+placed design has 50,087 standard cells at LANES = 2 (runs r01 and r04).
+
+``SCAN_CHAINS`` gives the number of scan chains C. It is 48: the core has
+about 12,600 scan flip-flops, which take 47 chains of at most 300, and the
+fabric domain's registers take the last chain.
 
 Data flow
 ---------
