@@ -31,7 +31,7 @@ module detector_smoke_tb #(
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-  logic [39:0]  scan_out;
+  logic [47:0]  scan_out;
 
   mmse_detector #(.LANES(LANES)) dut (
     .core_clk, .core_rst_n, .fabric_clk, .fabric_rst_n,
@@ -41,7 +41,7 @@ module detector_smoke_tb #(
     .ahb_hsel(1'b0), .ahb_haddr(12'd0), .ahb_htrans(2'd0), .ahb_hwrite(1'b0), .ahb_hsize(3'd2),
     .ahb_hburst(3'd0), .ahb_hprot(4'd0), .ahb_hwdata(32'd0), .ahb_hready(1'b1),
     .ahb_hreadyout, .ahb_hresp, .ahb_hrdata,
-    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(40'd0), .scan_out
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(48'd0), .scan_out
   );
 
   always #0.4705 core_clk = !core_clk;
