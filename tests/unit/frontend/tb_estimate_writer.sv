@@ -44,6 +44,8 @@ module tb_estimate_writer;
   logic [2:0]   config_beams = '0;
   logic [30:0]  config_floor = '0;
   logic         ranker_reading = 1'b0;
+  logic         context_release = 1'b0;
+  logic         half_release = 1'b0;
   logic         header_valid;
   logic [3:0]   header_n;
   logic         header_n_valid;
@@ -115,6 +117,8 @@ module tb_estimate_writer;
     .config_beams,
     .config_floor,
     .ranker_reading,
+    .context_release,
+    .half_release,
     .header_valid,
     .header_n,
     .header_n_valid,
@@ -250,6 +254,8 @@ module tb_estimate_writer;
   logic        next_ready = 1'b1;
   logic        next_half = 1'b0;
   logic        next_reading = 1'b0;
+  logic        next_context_release = 1'b0;
+  logic        next_half_release = 1'b0;
   logic [2:0]  next_beams = '0;
   logic [30:0] next_floor = '0;
   int          packet_half = 0;
@@ -356,6 +362,11 @@ module tb_estimate_writer;
       end
     end
 
+    // Free each context and half as soon as its header is decoded, so that
+    // the port admission sees only headers in flight.
+    next_context_release = header_valid & ~core_reset;
+    next_half_release = header_valid & header_n_valid & ~core_reset;
+
     // values in force in this cycle, for the header taken in it
     accept_ready = header_ready;
     accept_config = config_valid;
@@ -375,6 +386,8 @@ module tb_estimate_writer;
     header_ready <= next_ready;
     free_half <= next_half;
     ranker_reading <= next_reading;
+    context_release <= next_context_release;
+    half_release <= next_half_release;
     config_beams <= next_beams;
     config_floor <= next_floor;
   end
