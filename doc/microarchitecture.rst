@@ -105,6 +105,15 @@ the estimate half that the lane sequencer grants. It holds
 estimate_tready at 0 before a header while ``header_ready`` is 0 or
 ``config_valid`` is 0, and while ``ranker_reading`` is 1.
 
+Because tready is registered and the skid buffer holds two beats, the
+queue's ``header_ready`` comes too late to stop a header at the pins. The
+writer therefore follows the framing at the pins, one beat behind them,
+and counts the contexts and halves in use from each header taken there to
+the release pulses. It lowers tready whenever the next beat can be a
+header between packets and four contexts or both halves are in use. The
+last row of a packet counts as a possible header, since the beat at the
+pins is seen one cycle late.
+
 .. list-table::
    :header-rows: 1
 
@@ -114,6 +123,9 @@ estimate_tready at 0 before a header while ``header_ready`` is 0 or
    * - header_ready
      - in
      - a context is free and an estimate half is free
+   * - context_release, half_release
+     - in
+     - pulses: a context or an estimate half has been freed
    * - free_half
      - in
      - the half that the next valid header takes
@@ -194,7 +206,8 @@ two side ports to the lane sequencer.
      - with done; E_l and c_l (signed) of layer l in bits 8l + 7 to 8l
    * - gram_write_valid, gram_write_address[6:0], gram_write_data[63:0]
      - in
-     - a converted Gram entry
+     - a converted Gram entry, from gram_convert (whose own inputs are
+       in_valid, in_ready, in_address, in_real and in_imag)
    * - gram_write_ready
      - out
      - the entry is taken in this cycle
