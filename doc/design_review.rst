@@ -5,7 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second review of the plan followed.
 Each finding below gives its failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the testbench run
-or flow run that covers it. Runs are named by their plusargs.
+or flow run that covers it. Runs are named by their plusargs. At commit
+e4c72eb every run named here passes, in Verilator through the sign-off
+command and in the four-state simulator. Before that commit the errors
+run failed on second review case 6: a fifth header was taken at the pins
+while four contexts were in use.
 
 First review
 ------------
