@@ -70,3 +70,13 @@ placement, without taps and memories.
      -
      -
      -
+   * - `r06 <r06_placement_after_fixes.rst>`_
+     - 81dbc8b
+     - detailed placement
+     - −11.6
+     - −46.3
+     -
+     -
+     -
+     - 50,303
+     - 7,834
