@@ -9,6 +9,9 @@ SYNTHESIS_EFFORT := high
 # the router, which runs the layout stages as OpenROAD Tcl
 ROUTER := laypnr -threads $(THREADS) -exit
 
+# the router's own steps in the stages from the clock tree on
+FLOW_HOOKS := tools/hooks
+
 # simulator and equivalence check
 SIMULATOR := poppy
 SIMULATOR_SELFTEST := poppy sim --top model_selftest --seed 1 -f
