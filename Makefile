@@ -18,7 +18,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
-.PHONY: all synth $(STAGES) place picture check-floorplan early bench bench-sim model-selftest ci clean FORCE
+.PHONY: all synth $(STAGES) place $(ROUTE_STAGES) gds route picture check-floorplan early bench bench-sim model-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -76,6 +76,44 @@ $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
 place: detail_place
 	@cat $(FLOW_DIR)/detail_place.timing.txt
+
+# stages from the placed design to the routed one, with the router's hooks
+ROUTE_STAGES := scan_stitch clock_tree global_route detail_route
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+scan_stitch_INPUT := $(FLOW_DIR)/detail_place.odb constraints/func.sdc
+clock_tree_INPUT := $(FLOW_DIR)/scan_stitch.odb constraints/func.sdc
+global_route_INPUT := $(FLOW_DIR)/clock_tree.odb constraints/func.sdc
+detail_route_INPUT := $(FLOW_DIR)/global_route.odb constraints/func.sdc
+
+define route_stage
+$(FLOW_DIR)/$(1).sum: $$($(1)_INPUT) flow/$(1).tcl $(ROUTE_COMMON) FORCE
+	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(ROUTE_COMMON),$(TOOL_VERSIONS) $(THREADS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
+	FLOW_HOOKS=$(FLOW_HOOKS) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	    || { grep -E "ERROR|Error" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+$(foreach name,$(ROUTE_STAGES),$(eval $(call route_stage,$(name))))
+
+# the GDS, streamed by KLayout, and the final DEF
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/detail_route.odb flow/gds.py
+	@echo "stage gds"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/detail_route.def -rd gds_file=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }; \
+	cp $(FLOW_DIR)/detail_route.def $(FLOW_DIR)/final.def; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/gds.time
+
+gds: $(FLOW_DIR)/final.gds
+
+route: gds
+	@cat $(FLOW_DIR)/clock_tree.timing.txt $(FLOW_DIR)/global_route.timing.txt $(FLOW_DIR)/detail_route.timing.txt
 
 # picture of the placed layout, drawn by OpenROAD
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl

@@ -332,10 +332,174 @@ cells and 12,614 registers:
 The same run with placement seeds 2 and 3 gave −7.5 and −47.9 ps, so expect
 some 40 ps of spread from one draw to the next.
 
-Clock plan
-----------
+Scan chains
+-----------
 
-The clock trees are planned with clock tree synthesis, in a later stage.
+After detailed placement, the scan_stitch stage joins the scan flip-flops
+into chains by their places. Each clock's flip-flops are ordered along
+upright strips 2.16 µm wide that turn at the die's edges, and the line is
+cut into chains of equal length. The chains of core_clk take the scan ports
+in the order of their pins from west to east, and the fabric_clk chain
+takes the last port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length
+   * - 0 to C − 2
+     - core_clk
+     - ``scan_in[0]`` to ``scan_in[C-2]``
+     - at most 300 flip-flops
+   * - C − 1
+     - fabric_clk
+     - ``scan_in[C-1]``
+     - every fabric_clk flip-flop
+
+Each scan input takes the QN of the flip-flop before it, so the value
+inverts at every flip-flop along a chain. The stage writes the order to
+``build/flow/scan_chains.txt``, one flip-flop a line with its chain, its
+position from the scan input and its polarity: ``+`` where the flip-flop
+holds the bit that entered at ``scan_in``, ``-`` where it holds its
+complement. A chain of odd length therefore gives its bits at ``scan_out``
+inverted. Each ``scan_out`` is the AND of the last QN and ``scan_en``, so
+that it stays 0 in functional mode. The gate sits by the last flip-flop,
+and the port keeps its buffer. A ``scan_in`` port that has no buffer gets
+one.
+
+The synchronizer flip-flops stay out of every chain, so no chain ends on a
+synchronizer's first stage. The stage fails if a clock gate's test input or
+a scan flip-flop's shift enable does not come from ``scan_en`` through its
+buffer tree, or if a flip-flop's clock comes from neither clock port. If
+the top has fewer ports than the chains need, the ports take full chains,
+and the stage names the flip-flops that are left out.
+
+Clock trees
+-----------
+
+Both clocks enter at the south edge on M5. From each port the tree runs a
+trunk north into the middle band, where the lane and FMA slices and most
+memories are, and ends in leaf buffers of one family, without inverters.
+The skew of the tree is held to 30 ps. Clock wires are estimated with the
+values of M5 (19 Ω/µm, against the platform's clock estimate of 51 Ω/µm),
+which is where the trunks run. Trunk nets, those that reach no register,
+are routed on M4 to M7, and leaf nets on M2 to M7 with the signals.
+
+The memories are taken off core_clk before the trees are built, because
+the tree builder would give them a tree of their own, clocked well before
+the flip-flops. Nearly every flip-flop lies behind a clock gate, and a
+memory must never take a gated clock. Afterwards each memory therefore gets
+a ``BUFx12f`` beside its clock pins, fed from the same net as the nearest
+leaf buffer that drives flip-flops with no clock gate between it and the
+port. The strong buffer keeps the edge sharp on the memory's two clock pins
+(25 fF each).
+
+Once the trees are built the stage reads the constraints again, so that
+the port budgets count from the mean clock arrival at the registers, and
+the clocks are propagated. It then repairs slew and load, setup at SS and
+hold at every corner with a margin of 5 ps (the memories' inputs ask for
+50 ps of hold in their Liberty), and legalizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Checks
+   * - slow
+     - SS
+     - setup
+   * - typical
+     - TT
+     - clock slew, at most 60 ps at every clock pin
+   * - fast
+     - FF
+     - hold
+
+The memories have a typical view only, which serves all three corners.
+Registers on port paths must lie within 30 ps of the mean arrival of their
+clock.
+
+Routing
+-------
+
+Global routing puts signals on M2 to M7 and uses M1 for pin access only.
+M8 and M9 carry the supply grid alone. The stage repairs setup and hold
+once more on the routes' parasitics, legalizes and routes again. It fails
+on any overflow or if ``check_placement`` finds a fault, and adds the track
+usage, the overflow and the tightest area to its timing report. Where gcells
+overflow, the router also writes ``build/flow/global_route.congestion.rpt``.
+
+Detailed routing follows the guides on the same layers, and fillers then
+fill every gap in the rows. The markers that the router leaves are in
+``build/flow/detail_route.drc.rpt``. The stage writes the database and the
+DEF before extraction, because extraction drops the router's patches, and
+then times the extracted design at the three corners.
+
+The gds stage streams ``build/flow/detail_route.def`` with KLayout, using
+the platform's technology file and layer map and the cells' own GDS, into
+``build/flow/final.gds``, and copies the DEF to ``build/flow/final.def``.
+The memories have no layout and are kept as empty cells, which sign-off
+takes as black boxes. Any other cell without a layout stops the stage.
+
+Routed results
+--------------
+
+From ``make route`` on the RTL with LANES = 2 and 48 scan chains, whose
+placement gave −11.6 ps of setup slack. Slack is taken with the flow's own
+parasitics: placement estimates after the tree, the global routes after
+global routing, and extraction after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+     - Detailed route
+   * - setup WNS at SS
+     - +18.3 ps
+     - +13.1 ps
+     - +11.1 ps
+   * - hold WNS at FF
+     - +5.7 ps
+     - +6.9 ps
+     - +7.5 ps
+   * - core_clk latency at SS
+     - 200 to 300 ps
+     - 167 to 253 ps
+     - 174 to 262 ps
+   * - worst clock slew at TT
+     - 31.4 ps
+     - 32.1 ps
+     - 31.5 ps
+   * - cells, taps and fillers aside
+     - 56,474
+     - 57,402
+     - 57,402
+   * - utilization with taps and memories
+     - 56.2%
+     - 56.5%
+     - 56.5%
+   * - run time
+     - 124 s
+     - 61 s
+     - 62 s
+
+TNS is 0 at every corner in all three. Hold repair added 4,912 buffers
+after the tree and 928 after global routing, most of them on the short
+hops from one scan flip-flop to the next. Global routing used 14.4% of the
+tracks without overflow, and its tightest gcell was at 109% of what
+detailed routing can fill. Detailed routing left 3 markers, all of them
+spacing on M1 to M3 between the obstructions of estimate_ram1 and
+power_ram0, which the macros stage places 14 nm apart. The stitch took
+4 s and the GDS 18 s.
+
+The sign-off command's slack, electrical and clocks checks passed on the
+same ``final.def``: setup slack +16.2 ps (func, SS), hold slack +7.1 ps
+(FF), clock skew 35.9 ps, port skew 12.2 ps and clock slew 29.2 ps.
 
 Running the flow
 ----------------
@@ -349,6 +513,14 @@ their dates. Both placement stages read the functional constraints and stop
 if a constraint matches nothing or ``check_setup`` finds an unconstrained
 end point. Detailed placement stops if ``check_placement`` finds a fault, and
 writes the placed timing by unit to ``build/flow/detail_place.timing.txt``.
+
+``make route`` runs the stages after placement: scan_stitch, clock_tree,
+global_route, detail_route and gds. They restart from
+``build/flow/detail_place.odb`` whenever placement runs again. Each writes
+its timing at the three corners, the clock latency and skew, the worst
+clock slew at TT and the cell count to ``build/flow/STAGE.timing.txt``.
+The steps that only the router offers are kept with the tools, as the
+tools' README describes.
 
 ``make check-floorplan`` holds the placed design to this document: die ratio,
 utilization, memory orientations and the side their pins face, the

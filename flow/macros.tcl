@@ -46,7 +46,9 @@ set north [expr {$core_top - $estimate_height}]
 put estimate_ram0 $core_left $north
 set estimate_ram1_left [expr {$core_left + $estimate_width + $writer_channel}]
 put estimate_ram1 $estimate_ram1_left $north
-set power_left [expr {$estimate_ram1_left + $estimate_width}]
+# Snapping to sites can put the first power memory against estimate_ram1, whose width is no
+# whole number of sites, and their obstructions then break M1 to M3 spacing.
+set power_left [expr {$estimate_ram1_left + $estimate_width + 10 * $site_width}]
 for {set i 0} {$i < 3} {incr i} {
     put power_ram$i [expr {$power_left + $i * ($file_width + $power_channel)}] [expr {$core_top - $file_height}]
 }

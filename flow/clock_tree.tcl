@@ -1,0 +1,111 @@
+# Clock trees and the repair behind them
+
+source flow/corners.tcl
+open_corners scan_stitch
+read_constraints
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# memories off the clock while the trees are built
+# The tree builder would put the memories on a tree of their own, clocked well before the
+# flip-flops, so their clock pins are taken off and hung on the register tree afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        if {[[$iterm getNet] getName] ne "core_clk"} { fail "[$inst getName]/[[$iterm getMTerm] getName] is not on core_clk" }
+        lappend memory_clocks $iterm
+        $iterm disconnect
+    }
+}
+puts "Clock tree: [llength $memory_clocks] memory clock pins set aside"
+
+# trees on M5 estimates
+estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+set clock_tree_options {}
+hook clock_tree
+clock_tree_synthesis {*}$clock_tree_options
+
+# memory clock pins on a buffer of their own, beside the memory
+# Nearly every flip-flop lies behind a clock gate, and a memory must never take a gated clock. The
+# buffer therefore shares the input of the nearest leaf buffer that drives flip-flops with no gate
+# between it and the port, and is a strong one, since the two clock pins of a memory load it with
+# 50 fF.
+proc ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr flops }
+    }
+    if {!$flops || ![ungated $net]} continue
+    lappend leaves [$driver getInst]
+}
+if {![llength $leaves]} { fail "the core_clk tree has no ungated leaf" }
+set memory_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+
+set memory_buffers {}
+foreach iterm $memory_clocks {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $gap < $distance} {
+            set best $leaf
+            set distance $gap
+        }
+    }
+    set name "clkbuf_[string map {. _} [$inst getName]]"
+    if {![dict exists $memory_buffers $name]} {
+        set buffer [odb::dbInst_create $block $memory_buffer_master $name]
+        set side [expr {[$box xMin] > [[$inst getBBox] xMin] ? [[$inst getBBox] xMax] : [[$inst getBBox] xMin] - [$memory_buffer_master getWidth]}]
+        $buffer setLocation $side $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        dict set memory_buffers $name $net
+        puts [format "Clock tree: %s beside %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $distance]]
+    }
+    $iterm connect [dict get $memory_buffers $name]
+}
+detailed_placement
+
+# port budgets from the mean arrival of the built tree
+read_built_constraints
+estimate_parasitics -placement
+
+# repair: limits, setup at SS, hold at every corner
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+with_output_to_variable faults { check_placement -verbose }
+puts -nonewline $faults
+if {[regexp {ERROR|Violation|violation} $faults]} { fail "the placement is not legal" }
+
+estimate_parasitics -placement
+report_corners clock_tree
+save_stage clock_tree
