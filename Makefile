@@ -18,7 +18,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
-.PHONY: all synth $(STAGES) place $(ROUTE_STAGES) gds route picture check-floorplan early bench bench-sim model-selftest ci clean FORCE
+.PHONY: all synth $(STAGES) place $(ROUTE_STAGES) gds route picture check-floorplan early bench bench-sim model-selftest ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -144,6 +144,10 @@ model-selftest:
 	SELFTEST_SIM="$(SIMULATOR_SELFTEST)" model/run_selftest.sh
 
 ci: bench place check-floorplan equivalence early
+
+# every check of the sign-off command on the routed design
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence

@@ -80,3 +80,13 @@ placement, without taps and memories.
      -
      - 50,303
      - 7,834
+   * - `r07 <r07_first_route_and_signoff.rst>`_
+     - cb5cec8, 0f7df7e
+     - detailed route, GDS, whole sign-off
+     - +1.9 (flow), sign-off slack passed
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 router; 25 M7.W.2 in the deck
+     - 57,483
+     - 9,481

@@ -31,6 +31,16 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "*_clk"
 driver = "BUFx2_ASAP7_75t_L"
 
+# scan ports in functional mode, where the chains stand still; the SDC gives each core chain half a
+# core period and the fabric chain half a fabric period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
 # scan shift, where every port keeps at least the shortest functional budget
 [[timing.port]]
 name = "*"
@@ -58,6 +68,13 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
+
+# AHB-Lite inputs that the register map does not need: bursts and protection are not
+# decoded, HTRANS[0] only tells SEQ from NONSEQ, and no register has a bit 31 that is written
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[31]"]
+reason = "the slave decodes HSEL, HTRANS[1], HWRITE, HSIZE and HADDR; the register map has no bit 31 that takes a write"
 
 # scan
 [[inserted]]
