@@ -15,7 +15,7 @@ FLOW_HOOKS := tools/hooks
 # simulator and equivalence check
 SIMULATOR := poppy
 SIMULATOR_SELFTEST := poppy sim --top model_selftest --seed 1 -f
-SIMULATOR_BENCH := poppy sim --timescale 1ns/1ps --top mmse_detector_tb --seed 1 -f
+SIMULATOR_BENCH := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top mmse_detector_tb --seed 1 -f
 EQUIVALENCE := eqcheck --config
 
 # versions, which count in the content sums
