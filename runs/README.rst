@@ -90,3 +90,13 @@ placement, without taps and memories.
      - 0 router; 25 M7.W.2 in the deck
      - 57,483
      - 9,481
+   * - `r08 <r08_mutants.rst>`_
+     - 6eb4c9e
+     - mutant check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
