@@ -59,7 +59,12 @@ core_reset_control
 Synchronizes core_rst_n by two flip-flops, for assertion and release
 alike, and gives ``handshake_reset`` (combinational from the second
 stage) and ``core_reset`` (one register later). In scan_mode the second
-stage is replaced by core_rst_n.
+stage is replaced by core_rst_n. The port reaches that select through an
+instantiated AND2x2 cell whose other input is scan_mode, so that in
+functional mode, with scan_mode held at 0, the raw reset reaches nothing
+but the synchronizer, whatever shape synthesis gives the rest of the
+select. Without that cell, synthesis merged the select into the clock
+gates' enables, and the crossing check found core_rst_n at their ENA pins.
 
 sample_capture
 ^^^^^^^^^^^^^^

@@ -11,7 +11,7 @@ python3 - "$folder/bench.f" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
 bench = design["bench"]["files"]
-files = bench[:1] + sorted(f"sim/{m}.sv" for m in design["macros"]) + ["sim/ICGx4_ASAP7_75t_L.sv"]
+files = bench[:1] + sorted(f"sim/{m}.sv" for m in design["macros"]) + ["sim/ICGx4_ASAP7_75t_L.sv", "sim/AND2x2_ASAP7_75t_L.sv"]
 files += design["files"] + bench[1:]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 PY
