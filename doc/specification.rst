@@ -658,15 +658,16 @@ taken at TT.
 core_rst_n is synchronized by two flip-flops on core_clk, for its
 assertion and its release alike, because an asynchronous clear of the
 handshake outputs could change them just as a neighbour samples them.
-The synchronized reset clears sample_tready, estimate_tready and
-layer_tvalid at the next edge, and every other core register one cycle
+The synchronized reset clears sample_tready, estimate_tready,
+layer_tvalid and layer_tlast at the next edge, and every other core register one cycle
 later, so that no beat is taken or given by logic in reset. In scan_mode
 the synchronizer's output follows the reset port. ASAP7's scan
 flip-flops have no asynchronous reset, so every core register is reset
 synchronously.
 
 A core reset alone clears all core state and every PRB in flight. While
-it lasts, sample_tready, estimate_tready and layer_tvalid are 0. After it,
+it lasts, sample_tready, estimate_tready, layer_tvalid and layer_tlast
+are 0. After it,
 each input drops beats up to its next packet start, and pairing resumes
 by PRB number. The registers keep their values, and the core takes the
 configuration again before it accepts the first estimate beat. The core
