@@ -51,7 +51,9 @@ foreach parameter $env(SYNTH_PARAMETERS) {
 read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT) -stages $output/hints
+# Four builds from other seeds, the best by the estimate kept: a change of one gate in the reset
+# logic drew a build at high effort that missed the clock by 49 ps where the others met it.
+synthesize -effort $env(SYNTH_EFFORT) -tries 4 -stages $output/hints
 write_hints $output/hints
 
 # results

@@ -23,3 +23,9 @@ TOOL_VERSIONS := gatesyn 0.19.0; laypnr 0.25.0; poppy 2026-12-14; eqcheck 0.14.0
 
 # equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
+
+# scan shift and power-up runs
+# Netlists run on the kit's cell models with their timing off.
+SIMULATOR_SCAN := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top scan_shift_tb --seed 1 -f
+SIMULATOR_POWERUP := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top powerup_tb --seed 1 -f
+SIMULATOR_POWERUP_GATES := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top powerup_tb --seed 1 -f
