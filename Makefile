@@ -153,3 +153,8 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence
 
 FORCE:
+
+include tests/scan/rules.mk
+include tests/powerup/rules.mk
+include scripts/checks.mk
+include flow/handoff.mk

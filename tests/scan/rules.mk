@@ -1,0 +1,12 @@
+# Scan shift of the routed netlist
+
+SCAN_NETLIST ?= $(BUILD)/handoff/$(TOP).v
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_SHIFT_DIR := $(BUILD)/scan-shift
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+	SCAN_SIMULATOR="$(SIMULATOR_SCAN)" CELL_MODELS=$(CELL_MODELS) \
+	    tests/scan/run_scan_shift.sh $(SCAN_SHIFT_DIR) $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
