@@ -1,0 +1,32 @@
+# Layout checks of the routed block
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_ROUTED ?= $(FLOW_DIR)/detail_route.def
+CHECK_SITES ?= $(FLOW_DIR)/slices.def
+CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
+
+.PHONY: checks check-slices check-vt check-outline
+
+# Run one check in the router, show its report and keep the whole log. The check fails on its own
+# exit status, also when the router stops before the check ends.
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "check $(1)"
+	@CHECK_ROUTED=$(CHECK_ROUTED) CHECK_SITES=$(CHECK_SITES) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) \
+	    SLICE_TABLE=$(SLICE_TABLE) $(ROUTER) scripts/check_$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	grep "^$(1): " $(CHECK_DIR)/$(1).log; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(CHECK_DIR)/$(1).log | tail -5; \
+	    echo "check $(1) failed, log in $(CHECK_DIR)/$(1).log"; exit 1; fi
+endef
+
+check-slices: $(FLOW_DIR)/slices.odb $(FLOW_DIR)/detail_route.odb $(SLICE_TABLE)
+	$(call run_check,slices)
+
+check-vt: $(FLOW_DIR)/detail_route.odb
+	$(call run_check,vt)
+
+check-outline: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/detail_route.odb
+	$(call run_check,outline)
+
+checks: check-slices check-vt check-outline
