@@ -115,6 +115,39 @@ core or off the manufacturing grid, overlaps another, is not fixed or is
 turned by 90°. It places the taps last (``TAPCELL_ASAP7_75t_L``, tap distance 25 µm,
 and at each row end), since the memories and their halos cut the rows.
 
+The memories' signal pins are 0.024 µm squares on M4 at the pin edge, and the
+M4 obstruction starts 0.1 µm inside it. How the router reaches them depends
+on where the vertical tracks fall against that edge. A memory that faces west
+(R0) therefore steps down the sites until an M3 track runs 0.027 µm east of
+its pin edge, at most one site. The phases of the pin edge against the
+0.432 µm period of sites and tracks that the routed runs met were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge phase (µm)
+     - Memories and runs
+     - Router markers at the memory
+   * - 0.000
+     - coefficient_ram and gram_ram, third route of run r10
+     - 313 and 312
+   * - 0.108
+     - coefficient_ram, run r07
+     - 0
+   * - 0.270
+     - gram_ram, run r07
+     - 0
+   * - 0.324
+     - coefficient_ram, second route of run r10
+     - 100
+   * - 0.378
+     - gram_ram, second route of run r10
+     - 0
+
+The stage keeps the phases of 0.270 and 0.378, which have the M3 track
+0.027 µm east of the edge. Memories that face east (MY) keep their places,
+since no run found markers at them.
+
 Channels
 --------
 
@@ -207,12 +240,23 @@ straps are the block's supply pins.
      - each strap over a rail of its own net, VSS 5.67 µm above VDD
    * - M9
      - 0.8
-     - 7.2 a net
-     - VDD and VSS alternate every 3.6 µm
+     - 3.6 a net
+     - VDD and VSS alternate every 1.8 µm
 
 The M9 pitch follows from the narrowest memory. Its M4 supply pins span
-8.22 µm, and a strap of each net lies wholly over them wherever the memory
-sits if the pitch plus the strap width is no more than that (7.2 + 0.8).
+8.22 µm and are 0.096 µm wide, so they carry the memory's current only a
+short way. Two straps of each net lie wholly over them wherever the memory
+sits if twice the pitch plus the strap width is no more than that
+(2 × 3.6 + 0.8), so that the current reaches a stack on either side of the
+memory's middle. With one strap of each net (a pitch of 7.2 µm), the drop
+analysis of the first routed run found 15.2 mV (2.18%) at power_ram0,
+whose only VDD strap passed 2.2 µm east of its middle. The stacks onto the
+memories' pins keep to five columns of cuts, so that their M5 to M7 pads
+stay within M7's widest shape of 0.64 µm; six columns made 0.716 µm pads.
+No stack onto a memory has its middle within 1.4 µm of the memory's pin
+edge (1 µm and half a strap), because its M4 pad there is in the router's way
+to the signal pins: with the denser straps, a stack 0.3 µm inside
+coefficient_ram's pin edge came with 65 M4 spacing and short markers.
 
 The M8 straps are narrower than a rail's share of the row, so that the stacks
 from the rails of the other net, 0.27 µm away, clear them by 0.178 µm. The
@@ -221,7 +265,9 @@ from that rail join the strap where they pass through it. The grid generator
 can't build such straps, because it takes M8 for the first strap layer above
 the rails and then finds no way down from it beside the memories, so the grid
 stage draws them itself, cut around the memories' halos and the other net's
-metal. A strap piece that no stack of its own net passes is left out.
+metal. A strap piece that no stack of its own net passes is left out, and a
+piece whose cut end falls inside a stack's pad of its own net is drawn out to
+the pad's edge, which would else leave a min-step notch.
 
 The stacks from the rails keep to two columns of cuts, so that each costs M3
 to M7 only a few tracks. Every via array from M2 up has a cut pitch of 0.114 µm,

@@ -98,7 +98,9 @@ read_built_constraints
 estimate_parasitics -placement
 
 # repair: limits, setup at SS, hold at every corner
-repair_design
+# A tenth of each slew limit is kept in hand for the routes, which took the scan enable's leaves
+# past the limit by 1% when the estimate met it exactly.
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -29,6 +29,7 @@ route_globally
 # repair on the routes' parasitics, then route again
 estimate_parasitics -global_routing
 report_corners global_route.before
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

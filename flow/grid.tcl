@@ -19,10 +19,44 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 
 # memories, joined at their M4 pins under the M9 straps
+# Five columns of cuts keep the M5 to M7 pads of a stack within M7's widest shape (0.64 um).
 define_pdn_grid -macro -default -name memories -voltage_domains Core
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $memory_cut_columns
 
 pdngen
+
+# memory stacks clear of the pin edge
+# The router reaches the memories' signal pins along M4 from their pin edge, and a stack onto a
+# supply pin there leaves its M4 pad in the way (65 spacing and short markers at coefficient_ram,
+# with a strap 0.3 um inside that edge).
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu $memory_pin_clearance]
+set reach [expr {[ord::microns_to_dbu $m9_width] / 2}]
+set removed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set keep_out [list [expr {[$box xMax] - $clearance}] [$box xMax]]
+    } else {
+        set keep_out [list [$box xMin] [expr {[$box xMin] + $clearance}]]
+    }
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} continue
+                # Every via and pad of a stack has the same centre, so the whole stack goes or stays.
+                set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                if {$x < [lindex $keep_out 0] - $reach || $x > [lindex $keep_out 1] + $reach} continue
+                if {$y < [$box yMin] || $y > [$box yMax]} continue
+                odb::dbSBox_destroy $wire
+                incr removed
+            }
+        }
+    }
+}
+puts "Grid: $removed stack shapes removed within $memory_pin_clearance um of the memories' pin edges"
 
 # M8 straps
 # Each strap lies over a rail of its own net, narrow enough to clear the stacks of the neighbouring
@@ -112,6 +146,14 @@ foreach net_name {VDD VSS} first {1 22} other_name {VSS VDD} {
                 }
             }
             if {!$joined} continue
+            # Take in a pad of the strap's own net that sticks out past a cut end, which would else
+            # leave a min-step notch on M8.
+            foreach box $own {
+                lassign $box x0 y0 x1 y1
+                if {$y0 >= $y + $half || $y - $half >= $y1} continue
+                if {$x0 < $from && $x1 > $from} { set from $x0 }
+                if {$x0 < $to && $x1 > $to} { set to $x1 }
+            }
             odb::dbSBox_create $swire $m8 $from [expr {$y - $half}] $to [expr {$y + $half}] STRIPE
             incr strap_count
         }

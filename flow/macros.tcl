@@ -34,9 +34,18 @@ proc memory {wrapper} {
 # places in the core, snapped down to sites and rows
 set places {}
 proc put {wrapper x y} {
-    global core_left core_bottom site_width row_height places macro_orientation
+    global core_left core_bottom site_width row_height places macro_orientation pin_track_pitch pin_track_offset
     set orientation [dict get $macro_orientation $wrapper]
     set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+    # A memory that faces west steps one site further down where needed, so that an M3 track runs
+    # 0.027 um east of its pin edge, as in every placement of such a memory that routed clean. The
+    # router left 100 to 300 M4 spacing and short markers inside the pin edge at the other phases
+    # that were tried (floorplan document, Memories).
+    if {$orientation eq "R0"} {
+        while {[ord::microns_to_dbu [expr {$x + $pin_track_offset}]] % [ord::microns_to_dbu $pin_track_pitch] != 0} {
+            set x [expr {$x - $site_width}]
+        }
+    }
     set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
     dict set places $wrapper [list $x $y $orientation]
 }

@@ -48,6 +48,10 @@ set scaler_column 24.3
 set south_strip 10.8
 set gram_ram_x 0.62
 set macro_halo_x 1.08
+# M3 tracks lie 0.009 um east of multiples of 0.036 um; a memory in R0 has its west edge 0.018 um
+# west of such a multiple.
+set pin_track_pitch 0.036
+set pin_track_offset 0.018
 set macro_halo_y 0.54
 
 # power grid
@@ -55,8 +59,10 @@ set rail_width 0.018
 set m8_width 0.144
 set m8_pitch 11.34
 set m9_width 0.8
-set m9_pitch 7.2
+set m9_pitch 3.6
 set cut_pitch 0.114
+set memory_cut_columns 5
+set memory_pin_clearance 1.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
