@@ -49,6 +49,16 @@ two tap distances in each row and one at each end, so it works the size out
 three times. The cuts at the memories make ``tapcell`` place up to a third
 more or fewer, which moves the utilization by about 0.1%.
 
+The outline is fixed at the RTL freeze candidate, commit 6f847c1. Its netlist
+(48,161 cells) has 8,641.7 µm² of standard cells with the scan flip-flops,
+4,844.4 µm² of memories and about 2,886 taps, which give a core of
+197.154 × 129.870 µm and a die of 201.474 × 134.190 µm (27,035.8 µm²,
+width to height 1.5014) at 53.0%. The floorplan stage now takes that die
+from ``frozen_die`` in the settings and prints what 53% would give, so that a
+later netlist changes the utilization and not the outline. The outline check
+(``make check-outline``) holds the die at 3:2 within one row and the starting
+utilization at 53% within half a point.
+
 Memories
 --------
 
@@ -251,8 +261,9 @@ sits if twice the pitch plus the strap width is no more than that
 memory's middle. With one strap of each net (a pitch of 7.2 µm), the drop
 analysis of the first routed run found 15.2 mV (2.18%) at power_ram0,
 whose only VDD strap passed 2.2 µm east of its middle. The stacks onto the
-memories' pins keep to five columns of cuts, so that their M5 to M7 pads
-stay within M7's widest shape of 0.64 µm; six columns made 0.716 µm pads.
+memories' pins keep to four columns of cuts. Six columns made M7 pads of
+0.716 µm, wider than M7's widest shape of 0.64 µm, and five made M5 pads of
+0.48 µm, twenty times M5's width, which the deck's M5.W.3 forbids.
 No stack onto a memory has its middle within 1.4 µm of the memory's pin
 edge (1 µm and half a strap), because its M4 pad there is in the router's way
 to the signal pins: with the denser straps, a stack 0.3 µm inside
@@ -575,3 +586,18 @@ flip-flops and, once they are stitched, the chains (at most 300 flip-flops,
 one clock each). ``make early`` runs the sign-off command's early checks of
 constraints and taps on the placed design. ``make picture`` draws the
 placed layout.
+
+On the routed design, ``make checks`` holds every slice register within
+1 µm of its site (``check-slices``), SLVT cells to at most 35% of the
+standard cells, taps and fill left out (``check-vt``), and the die to 3:2
+at 53% starting utilization (``check-outline``). ``make scan-shift`` shifts a
+pattern through every chain of the routed netlist, and ``make powerup`` runs
+the RTL and the routed netlist from unknown registers through both resets
+and fails on any unknown control output.
+
+``make handoff`` writes the hand-off views into ``build/handoff``: the GDS,
+the abstract LEF, the routed netlist, SPEF, the SDC with the clock tree
+built and a Liberty view for each corner. Each Liberty view is written in a
+router session with only its own corner loaded
+(``make handoff-liberty CORNER=ss``, ``tt`` or ``ff``), since with several
+corners loaded the fast view would take the slow corner's delays.

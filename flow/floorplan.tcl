@@ -42,6 +42,17 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
+puts [format "Floorplan: the netlist at 53%% gives a die of %.3f x %.3f um" $die_width $die_height]
+
+# the outline fixed at the RTL freeze, which a later netlist fills to another utilization
+if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set width [expr {$die_width - 2 * $core_margin}]
+    set height [expr {$die_height - 2 * $core_margin}]
+    set rows [expr {round($height / $row_height)}]
+    set taps [expr {int($rows * (ceil($width / (2.0 * $tap_distance)) + 2))}]
+    puts [format "Floorplan: die fixed at %.3f x %.3f um" $die_width $die_height]
+}
 set used [expr {($cell_area + $macro_area + $taps * $tap_area) / ($width * $height)}]
 puts [format "Floorplan: cells %.1f um2 (%d scan flip-flops), macros %.1f um2, about %d taps" \
           $cell_area $scan_flops $macro_area $taps]

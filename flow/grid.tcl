@@ -19,7 +19,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 
 # memories, joined at their M4 pins under the M9 straps
-# Five columns of cuts keep the M5 to M7 pads of a stack within M7's widest shape (0.64 um).
+# Four columns of cuts keep the M7 pads of a stack within M7's widest shape (0.64 um) and the M5
+# pads off the even multiples of M5's width (five columns made them 0.48 um, twenty widths).
 define_pdn_grid -macro -default -name memories -voltage_domains Core
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $memory_cut_columns
 

@@ -23,6 +23,8 @@ foreach {name variable} {netlist NETLIST slice_table SLICE_TABLE} {
 set utilization 0.53
 set die_aspect 1.5
 set core_margin 2.16
+# die of the RTL freeze candidate, from 53% and 3:2 on its netlist
+set frozen_die {201.474 134.190}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -61,7 +63,7 @@ set m8_pitch 11.34
 set m9_width 0.8
 set m9_pitch 3.6
 set cut_pitch 0.114
-set memory_cut_columns 5
+set memory_cut_columns 4
 set memory_pin_clearance 1.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
