@@ -18,7 +18,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
-.PHONY: all synth $(STAGES) place $(ROUTE_STAGES) gds route picture check-floorplan early bench bench-sim model-selftest ci signoff clean FORCE
+.PHONY: all synth $(STAGES) place gds route picture picture-routed check-floorplan early bench bench-sim model-selftest ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,6 +79,7 @@ place: detail_place
 
 # stages from the placed design to the routed one, with the router's hooks
 ROUTE_STAGES := scan_stitch clock_tree global_route detail_route
+.PHONY: $(ROUTE_STAGES)
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 scan_stitch_INPUT := $(FLOW_DIR)/detail_place.odb constraints/func.sdc
 clock_tree_INPUT := $(FLOW_DIR)/scan_stitch.odb constraints/func.sdc
@@ -122,6 +123,13 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 
 picture: $(FLOW_DIR)/layout.png
 
+# picture of the routed layout, with the wires on M6 and M7
+$(FLOW_DIR)/layout_routed.png: $(FLOW_DIR)/detail_route.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/detail_route.def PICTURE_FILE=$@ PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+
+picture-routed: $(FLOW_DIR)/layout_routed.png
+
 # the floorplan and scan targets, held against the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(ROUTER) scripts/check_floorplan.tcl
@@ -130,8 +138,8 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb
 early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff-early
 
-# testbench and its mutants, by the sign-off command
-BENCH_CHECKS ?= lock,design,bench,mutants
+# testbench, its coverage and its mutants, by the sign-off command
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench
 
@@ -143,14 +151,15 @@ bench-sim:
 model-selftest:
 	SELFTEST_SIM="$(SIMULATOR_SELFTEST)" model/run_selftest.sh
 
-ci: bench place check-floorplan equivalence early
+ci: bench place check-floorplan equivalence early route checks handoff scan-shift powerup
 
 # every check of the sign-off command on the routed design
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence \
+	    $(BUILD)/handoff $(BUILD)/checks $(BUILD)/scan-shift $(BUILD)/powerup
 
 FORCE:
 
