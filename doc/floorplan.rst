@@ -427,7 +427,10 @@ and the port keeps its buffer. A ``scan_in`` port that has no buffer gets
 one.
 
 The synchronizer flip-flops stay out of every chain, so no chain ends on a
-synchronizer's first stage. The stage fails if a clock gate's test input or
+synchronizer's first stage. They are the only ones: the handshake
+flip-flops are cleared synchronously, like every core register, and are
+scan flip-flops too. The floorplan check lists the twelve flip-flops of the
+six synchronizers that stay out and fails on any other plain flip-flop. The stage fails if a clock gate's test input or
 a scan flip-flop's shift enable does not come from ``scan_en`` through its
 buffer tree, or if a flip-flop's clock comes from neither clock port. If
 the top has fewer ports than the chains need, the ports take full chains,
@@ -504,10 +507,10 @@ takes as black boxes. Any other cell without a layout stops the stage.
 Routed results
 --------------
 
-From ``make route`` on the RTL with LANES = 2 and 48 scan chains, whose
-placement gave −11.6 ps of setup slack. Slack is taken with the flow's own
-parasitics: placement estimates after the tree, the global routes after
-global routing, and extraction after detailed routing.
+From ``make route`` at commit e33b289 (the RTL of the freeze candidate,
+6f847c1), whose placement gave −24.1 ps of setup slack. Slack is taken with
+the flow's own parasitics: placement estimates after the tree, the global
+routes after global routing, and extraction after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -517,46 +520,40 @@ global routing, and extraction after detailed routing.
      - Global route
      - Detailed route
    * - setup WNS at SS
-     - +18.3 ps
-     - +13.1 ps
-     - +11.1 ps
+     - +14.6 ps
+     - +9.5 ps
+     - +10.6 ps
    * - hold WNS at FF
-     - +5.7 ps
-     - +6.9 ps
-     - +7.5 ps
+     - +5.6 ps
+     - +7.2 ps
+     - +6.1 ps
    * - core_clk latency at SS
-     - 200 to 300 ps
-     - 167 to 253 ps
-     - 174 to 262 ps
+     - 203 to 287 ps
+     - 174 to 250 ps
+     - 179 to 256 ps
    * - worst clock slew at TT
-     - 31.4 ps
-     - 32.1 ps
-     - 31.5 ps
+     - 31.2 ps
+     - 32.8 ps
+     - 31.2 ps
    * - cells, taps and fillers aside
-     - 56,474
-     - 57,402
-     - 57,402
+     - 56,008
+     - 56,946
+     - 56,946
    * - utilization with taps and memories
-     - 56.2%
-     - 56.5%
-     - 56.5%
+     - 56.0%
+     - 56.3%
+     - 56.3%
    * - run time
-     - 124 s
-     - 61 s
-     - 62 s
+     - 71 s
+     - 63 s
+     - 67 s
 
-TNS is 0 at every corner in all three. Hold repair added 4,912 buffers
-after the tree and 928 after global routing, most of them on the short
-hops from one scan flip-flop to the next. Global routing used 14.4% of the
-tracks without overflow, and its tightest gcell was at 109% of what
-detailed routing can fill. Detailed routing left 3 markers, all of them
-spacing on M1 to M3 between the obstructions of estimate_ram1 and
-power_ram0, which the macros stage places 14 nm apart. The stitch took
-4 s and the GDS 18 s.
-
-The sign-off command's slack, electrical and clocks checks passed on the
-same ``final.def``: setup slack +16.2 ps (func, SS), hold slack +7.1 ps
-(FF), clock skew 35.9 ps, port skew 12.2 ps and clock slew 29.2 ps.
+TNS is 0 at every corner in all three. Hold repair added about 3,900 buffers
+after the tree and 940 after global routing, most of them on the short hops
+from one scan flip-flop to the next. Global routing used 15.0% of the
+tracks without overflow, and its tightest gcell was at 111% of what
+detailed routing can fill. Detailed routing left no marker. The runs that
+led to this grid and these memory places are in the run records (r10).
 
 Running the flow
 ----------------

@@ -166,6 +166,10 @@ foreach name $plain {
     }
     if {!$exempt} { fault "$name is no scan flip-flop" }
 }
+# list the flip-flops that stay out of the chains
+foreach name [lsort $plain] {
+    puts "out of the scan chains: [string map {\\ {}} $name]"
+}
 
 # Follow each chain from its scan input through buffers and inverters, and hold it to 300 flip-flops
 # on one clock.
