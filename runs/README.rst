@@ -100,3 +100,53 @@ placement, without taps and memories.
      -
      -
      -
+   * - `r09 <r09_rtl_from_reports.rst>`_
+     - 0e58449, 6f847c1
+     - synthesis, RTL changes from the crossing and power-up reports
+     - met by 2 ps (estimate)
+     -
+     -
+     -
+     -
+     - 48,161
+     -
+   * - `r10 <r10_grid_and_pin_access.rst>`_
+     - 4842c33
+     - five routes: grid for the memories, pin access
+     - +1.8 (flow, route 5)
+     - 0
+     - +6.5 at FF (flow)
+     - 0
+     - 65, 100, 625, 2, 0 router markers
+     - 56,925
+     - 9,451
+   * - `r11 <r11_signoff_after_grid.rst>`_
+     - 4842c33
+     - whole sign-off
+     - +7.0 (sign-off)
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0 router; 102 M5.W.3 in the deck
+     - 56,925
+     - 9,451
+   * - `r12 <r12_signoff_pass.rst>`_
+     - e33b289
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,946
+     - 9,453
+   * - `r13 <r13_new_checks_on_bad_inputs.rst>`_
+     - 4842c33
+     - the routed design's checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
