@@ -163,7 +163,8 @@ Core reset alone
 
 core_rst_n is synchronized by two core_clk flip-flops for assertion and
 release alike. At the first edge after the synchronizer's output falls,
-sample_tready, estimate_tready and layer_tvalid become 0. At the next edge
+sample_tready, estimate_tready, layer_tvalid and layer_tlast become 0. At
+the next edge
 every other core register is reset. A beat that moved at the first edge
 was taken or given by logic that was not yet in reset.
 
