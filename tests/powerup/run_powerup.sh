@@ -23,14 +23,7 @@ case $design in
     netlist=${POWERUP_NETLIST:?netlist}
     models=${CELL_MODELS:?folder of the kit cell models}
     [ -s "$netlist" ] || fail "$netlist is missing or empty"
-    python3 tests/scan/cell_models.py --platform "$models" --netlist "$netlist" --output "$folder/cells.v" \
-      || fail "no model for every cell"
-    {
-      ls "$models"/asap7sc7p5t_*_RVT_*.v
-      echo "$folder/cells.v"
-      python3 -c 'import json; print("\n".join(sorted(f"sim/{m}.sv" for m in json.load(open("design.json"))["macros"])))'
-      echo "$netlist"
-    } > "$files"
+    scripts/netlist_files.sh "$models" "$netlist" "$folder" > "$files" || fail "no model for every cell"
     ;;
   *)
     fail "unknown design"

@@ -20,18 +20,14 @@ done
 mkdir -p "$folder"
 echo "scan-shift: netlist $netlist, chains $listing"
 
-# models of the L and SL cells, and the chain table
-python3 tests/scan/cell_models.py --platform "$models" --netlist "$netlist" --output "$folder/cells.v" \
-  || fail "no model for every cell"
+# the chain table
 python3 tests/scan/chain_table.py --chains "$listing" --netlist "$netlist" --scope scan_shift_tb.dut --folder "$folder" \
   || fail "the chain listing is unusable"
 
-# write the file list: kit cells, memories, netlist, testbench
+# write the file list: netlist on the kit cells, chain table, testbench
+scripts/netlist_files.sh "$models" "$netlist" "$folder" > "$folder/netlist.f" || fail "no model for every cell"
 {
-  ls "$models"/asap7sc7p5t_*_RVT_*.v
-  echo "$folder/cells.v"
-  python3 -c 'import json; print("\n".join(sorted(f"sim/{m}.sv" for m in json.load(open("design.json"))["macros"])))'
-  echo "$netlist"
+  cat "$folder/netlist.f"
   echo "$folder/scan_chain_pkg.sv"
   echo "$folder/scan_flops.sv"
   echo "tests/scan/scan_shift_tb.sv"
