@@ -42,7 +42,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
-puts [format "Floorplan: the netlist at 53%% gives a die of %.3f x %.3f um" $die_width $die_height]
+puts [format "Floorplan: the netlist at %.0f%% gives a die of %.3f x %.3f um" [expr {100 * $utilization}] $die_width $die_height]
 
 # the outline fixed at the RTL freeze, which a later netlist fills to another utilization
 if {[info exists frozen_die]} {

@@ -65,7 +65,6 @@ puts "Grid: $removed stack shapes removed within $memory_pin_clearance um of the
 # build this, since it takes M8 for the first strap layer above the rails and finds no way down from
 # it beside the memories, so the straps are drawn here and cut around the memories and the other
 # net's metal.
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m8 [$tech findLayer M8]
 set core [$block getCoreArea]
