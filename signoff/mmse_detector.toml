@@ -122,3 +122,25 @@ reason = "request and acknowledge of the four-phase status handshake"
 scheme = "qualified"
 from = ["u_registers.u_core.u_status_sender.held_data_q*"]
 reason = "the status, held by the sender from its request until the acknowledge"
+
+# the project's own checks, each seen failing on a bad input in every whole run
+
+[[fault]]
+name = "scan_inverted_link"
+build = "python3 tests/faults/scan_inverted_link.py"
+command = "make scan-shift-only"
+says = "scan: 1 of 48 chains fail"
+needs = ["build/handoff/mmse_detector.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/powerup_tlast_reset.patch"
+command = "make powerup-only"
+says = "layer_tlast is x"
+needs = ["build/handoff/mmse_detector.v"]
+
+[[fault]]
+name = "powerup_held_valid"
+build = "python3 tests/faults/powerup_held_valid.py"
+command = "make powerup-only"
+says = "layer_tvalid is x"
+needs = ["build/handoff/mmse_detector.v"]

@@ -6,10 +6,10 @@ POWERUP_NETLIST ?= $(SCAN_NETLIST)
 # +keep_going checks to the end and names the first fault of every port.
 POWERUP_PLUSARGS ?=
 
-.PHONY: powerup
+.PHONY: powerup powerup-only
 
 # Every run goes ahead, and the target fails if one of them fails.
-powerup: $(RTL) $(if $(filter netlist,$(POWERUP_RUNS)),$(POWERUP_NETLIST))
+define powerup_runs
 	@failed=""; \
 	for design in $(POWERUP_RUNS); do \
 	  if [ $$design = rtl ]; then simulator="$(SIMULATOR_POWERUP)"; else simulator="$(SIMULATOR_POWERUP_GATES)"; fi; \
@@ -19,3 +19,11 @@ powerup: $(RTL) $(if $(filter netlist,$(POWERUP_RUNS)),$(POWERUP_NETLIST))
 	done; \
 	if [ -n "$$failed" ]; then echo "powerup: FAIL on$$failed"; exit 1; fi; \
 	echo "powerup: pass"
+endef
+
+powerup: $(RTL) $(if $(filter netlist,$(POWERUP_RUNS)),$(POWERUP_NETLIST))
+	$(powerup_runs)
+
+# the runs alone, on the RTL and netlist that are there, with nothing remade
+powerup-only:
+	$(powerup_runs)
