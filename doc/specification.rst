@@ -692,7 +692,46 @@ the only crossings.
 One clock gate per unit stops it when idle, and synthesis infers gates on
 register enables. Each unit gate is enabled by the unit's busy signal,
 the synchronized core reset or scan_en, so that a reset reaches idle
-units and every register shifts in scan.
+units and every register shifts in scan. A register (flip-flop or latch)
+counts as gated when a unit gate or an inferred gate lies on its clock
+path, and a gate with its enable or test enable tied to 1 does not count.
+At least 98.5% of the registers must be gated, and only those in the
+table below may stay ungated. The routed layout of commit e33b289 leaves
+130 of its 12,665 registers ungated (98.97% gated), which gives the floor a
+margin of about 60 registers. The memories are not counted. They run on
+the free core clock, because each is written by one unit and read by
+another. The table gives the RTL's hierarchical register names without bit
+indices, where ``*`` stands for any characters.
+
+.. list-table:: Registers that stay ungated
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Reason
+   * - ``*sync.stage1_q``, ``*sync.stage2_q``
+     - core_clk, fabric_clk
+     - The two-flop synchronizers of the core reset and of the handshakes
+       must sample their input in every cycle.
+   * - ``u_reset.core_reset_q``
+     - core_clk
+     - The synchronized core reset enables every unit gate, so its own
+       clock can't wait for one.
+   * - ``u_registers.*``
+     - fabric_clk
+     - The AHB-Lite register file has no unit gate, because a transfer can
+       arrive in any cycle. Synthesis gates its wider registers that have
+       an enable.
+   * - ``u_registers.u_core.*``
+     - core_clk
+     - The core side of the register unit takes the events of every unit
+       and runs both handshakes, so it has no unit gate either. Synthesis
+       gates its wider registers that have an enable.
+   * - ``*_ram*.enable_q``, ``*_ram*.write_q``, ``*_ram*.read_pending_q``
+     - core_clk
+     - The memory wrappers share the free core clock with their memories.
+       These request registers load in every cycle and have no enable to
+       gate.
 
 Every flip-flop is a scan flip-flop, except those of the synchronizers.
 Chains hold at most 300 flip-flops, each chain in one clock domain. The

@@ -5,7 +5,8 @@ CHECK_ROUTED ?= $(FLOW_DIR)/detail_route.def
 CHECK_SITES ?= $(FLOW_DIR)/slices.def
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 
-.PHONY: checks check-slices check-vt check-outline
+.PHONY: checks check-slices check-vt check-outline check-clock-gating
+.PHONY: check-slices-only check-vt-only check-outline-only check-clock-gating-only check-floorplan-only
 
 # Run one check in the router, show its report and keep the whole log. The check fails on its own
 # exit status, also when the router stops before the check ends.
@@ -29,4 +30,24 @@ check-vt: $(FLOW_DIR)/detail_route.odb
 check-outline: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/detail_route.odb
 	$(call run_check,outline)
 
-checks: check-slices check-vt check-outline
+check-clock-gating: $(FLOW_DIR)/detail_route.odb
+	$(call run_check,clock_gating)
+
+checks: check-slices check-vt check-outline check-clock-gating
+
+# The checks alone, on the built files as they stand. These have no prerequisites, so that a
+# damaged copy of the build is checked without making any stage again.
+check-slices-only:
+	$(call run_check,slices)
+
+check-vt-only:
+	$(call run_check,vt)
+
+check-outline-only:
+	$(call run_check,outline)
+
+check-clock-gating-only:
+	$(call run_check,clock_gating)
+
+check-floorplan-only:
+	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(ROUTER) scripts/check_floorplan.tcl

@@ -144,3 +144,38 @@ build = "python3 tests/faults/powerup_held_valid.py"
 command = "make powerup-only"
 says = "layer_tvalid is x"
 needs = ["build/handoff/mmse_detector.v"]
+
+[[fault]]
+name = "long_scan_chain"
+build = "python3 tests/faults/long_scan_chain.py"
+command = "make check-floorplan-only"
+says = "chain holds 301 flip-flops"
+needs = ["build/flow/detail_place.def"]
+
+[[fault]]
+name = "moved_slice_register"
+build = "python3 tests/faults/move_slice_register.py"
+command = "make check-slices-only"
+says = "um from its site"
+needs = ["build/flow/slices.def", "build/flow/detail_route.def"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/swap_to_slvt.py"
+command = "make check-vt-only"
+says = "is over 35%"
+needs = ["build/flow/detail_route.def"]
+
+[[fault]]
+name = "stretched_outline"
+build = "python3 tests/faults/stretch_outline.py"
+command = "make check-outline-only"
+says = "is not 3:2"
+needs = ["build/flow/floorplan.def", "build/flow/detail_route.def"]
+
+[[fault]]
+name = "bypassed_clock_gate"
+build = "python3 tests/faults/bypass_clock_gate.py"
+command = "make check-clock-gating-only"
+says = "is ungated and not listed"
+needs = ["build/flow/detail_route.def"]
