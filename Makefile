@@ -151,11 +151,26 @@ bench-sim:
 model-selftest:
 	SELFTEST_SIM="$(SIMULATOR_SELFTEST)" model/run_selftest.sh
 
-ci: bench place check-floorplan equivalence early route checks handoff scan-shift powerup
+# the test command: the bench, the flow through placement and the checks that need no routing
+ci: bench place check-floorplan equivalence early
 
-# every check of the sign-off command on the routed design
-signoff: route
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+# Sign-off: the routed design and its hand-off views, every check of the sign-off command in both
+# modes at every corner, then the project's own checks. Every step runs, and the target fails if
+# any of them failed. SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PROJECT_CHECKS ?= check-floorplan check-slices check-vt check-outline check-clock-gating scan-shift powerup
+
+signoff: route handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
+	    || failed="$$failed sign-off"; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do \
+	  echo "signoff: project check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every project check passed"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence \
