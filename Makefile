@@ -123,10 +123,12 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 
 picture: $(FLOW_DIR)/layout.png
 
-# picture of the routed layout, with the wires on M6 and M7
-$(FLOW_DIR)/layout_routed.png: $(FLOW_DIR)/detail_route.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/detail_route.def PICTURE_FILE=$@ PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+# picture of the routed layout, its cells coloured by unit, drawn by KLayout
+$(FLOW_DIR)/layout_routed.png: $(FLOW_DIR)/detail_route.odb flow/picture_units.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py \
+	    -rd def_file=$(FLOW_DIR)/detail_route.def -rd image_file=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(FLOW_DIR)/picture_routed.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 picture-routed: $(FLOW_DIR)/layout_routed.png
 

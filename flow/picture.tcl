@@ -13,11 +13,9 @@ foreach master $memory_masters {
 }
 read_def $def
 
-# cells and memories, with the layers that PICTURE_LAYERS names (none by default)
-set shown {}
-if {[info exists env(PICTURE_LAYERS)]} { set shown $env(PICTURE_LAYERS) }
+# hide the routing layers, leaving cells and memories
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer [expr {$layer in $shown}]]
+    lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$options $image
