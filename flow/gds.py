@@ -5,6 +5,13 @@ import sys
 
 import pya
 
+
+def fail(message):
+    # KLayout ends with status 0 on sys.exit with a message, so print it and exit 1.
+    print(f"GDS: {message}")
+    sys.exit(1)
+
+
 platform = globals()["platform"]
 def_file = globals()["def_file"]
 gds_file = globals()["gds_file"]
@@ -28,7 +35,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"{def_file} holds no cell {top_name}")
+    fail(f"{def_file} holds no cell {top_name}")
 print(f"GDS: read {def_file}")
 
 # empty the cells that the DEF drew from LEF, keeping the vias
@@ -54,7 +61,7 @@ for cell in result.each_cell():
     else:
         missing.append(cell.name)
 if missing:
-    sys.exit(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+    fail(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
 result.write(gds_file)
 print(f"GDS: wrote {gds_file}, {result.cells()} cells")
