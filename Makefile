@@ -176,11 +176,12 @@ signoff: route handoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence \
-	    $(BUILD)/handoff $(BUILD)/checks $(BUILD)/scan-shift $(BUILD)/powerup
+	    $(BUILD)/handoff $(BUILD)/checks $(BUILD)/scan-shift $(BUILD)/powerup $(BUILD)/reports
 
 FORCE:
 
 include tests/scan/rules.mk
 include tests/powerup/rules.mk
 include scripts/checks.mk
+include scripts/reports.mk
 include flow/handoff.mk

@@ -598,3 +598,83 @@ built and a Liberty view for each corner. Each Liberty view is written in a
 router session with only its own corner loaded
 (``make handoff-liberty CORNER=ss``, ``tt`` or ``ff``), since with several
 corners loaded the fast view would take the slow corner's delays.
+
+Slice script hand-off
+---------------------
+
+The slice script ``flow/slices.tcl`` and its site table ``flow/slices.tsv``
+are handed off with the block, so that you can place the same slices on
+another outline or in a derivative. The script runs as the slices stage,
+after the scan stage, so that every register has the size of its scan
+flip-flop, and before global placement, so that the other cells are placed
+around the slices. It reads ``build/flow/scan.odb`` and the table, and writes
+``build/flow/slices.odb``, ``slices.def`` and ``slices.log``. The log has a
+line ``Slices: NAME, WORD[HIGH:LOW]`` for each slice and ends with the count
+of registers fixed (2,664 on this design).
+
+Every place in the table is a share of the core, so the slices follow the
+core when the outline changes. To rerun the script on another outline:
+
+1. Set the die in ``flow/settings.tcl``. ``frozen_die`` gives its width and
+   height in µm, and ``core_margin`` the margin on every side. Without
+   ``frozen_die`` the floorplan stage sizes the die from ``utilization``
+   and ``die_aspect``.
+2. Point the flow at another table with ``SLICE_TABLE``, if you need one
+   (``make SLICE_TABLE=my_slices.tsv slices``). The table's content is part
+   of the stage's content sum, so a changed table reruns the stage.
+3. Run ``make slices``, which runs synthesis and the stages from the
+   floorplan to the slices as their inputs require, or ``make place`` to
+   go on to detailed placement.
+
+The memories do not scale with the core. The macros stage places them at
+fixed distances from the core's edges (the channel widths in the settings)
+and gram_ram at a share of the core width. On a new outline a slice can
+therefore land on a memory or its halo, or run out of room in its row
+piece. The stage then stops with ``slice NAME: bit N finds no row at Y``.
+It also stops if a register of the table is missing from the netlist, as
+it would be in a derivative with other register names or more lanes, which
+needs rows of its own in the table.
+
+Each line of the table is one slice, with five fields separated by tabs.
+Empty lines and lines that begin with ``#`` are skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - How the script reads it
+   * - slice
+     - The name in the stage log and in the slice check's messages.
+   * - x
+     - The column of the lowest bit, as a share of the core width from its
+       west edge, rounded to a site (0.054 µm). A bit takes the first free
+       site at or east of the column, past taps and earlier slices.
+   * - y
+     - The row of the lowest bit, as a share of the core height from its
+       south edge, rounded to a row (0.27 µm). Each higher bit takes the
+       next row north.
+   * - register
+     - The register word as the netlist names it, without the bit index
+       and without the suffix that synthesis adds (``u_inverse.u_fma.result_q``
+       for ``u_inverse.u_fma.result_q[7]$_DFFE_PP_``).
+   * - bits
+     - ``HIGH:LOW``, or empty for every bit of the word that the netlist
+       holds, from the lowest.
+
+The stage gives each slice register its LVT twin, which has the same size
+and pins, and fixes it. Placement, legalization and repair then leave it
+where it is. Repair can't swap a fixed cell either, so the register gets
+the LVT flavour from the start.
+
+The slice check holds the registers to their sites through routing.
+``make check-slices`` runs ``scripts/check_slices.tcl``, which reads the
+sites from ``build/flow/slices.def`` with the same table, finds every bit
+that the table names, then reads the routed ``build/flow/detail_route.def``
+and measures each register's distance from its site. It fails if any
+register is more than 1 µm from its site, if a register of the table is
+missing at the slices stage or from the routed layout, or if it checks
+none. ``CHECK_SITES``, ``CHECK_ROUTED`` and ``SLICE_TABLE`` point it at
+other files. On the routed layout of commit e33b289 it checked 2,664
+registers, the worst 0.000 µm from its site, and run r13 shows it failing
+on a register moved by 1.08 µm. ``make checks`` runs it with the Vt and
+outline checks.

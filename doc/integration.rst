@@ -1,0 +1,492 @@
+mmse_detector integration notes
+===============================
+
+``mmse_detector`` is handed to the SoC as a flat hard block of
+201.474 × 134.190 µm on ASAP7. Its samples enter at the west edge, its
+estimates at the north edge, and its equalized layers leave at the east
+edge. The AHB-Lite register port, both clocks, both resets and the scan
+ports are on the south edge, and the supply pins are M9 straps across the
+whole block. The block was signed off by run r12 on the routed layout of
+commit e33b289, and every layout figure in this guide is of that layout.
+
+Instances and rate
+------------------
+
+The SoC carries six instances, each of which equalizes its share of the
+PRBs of a 100 MHz uplink carrier at 30 kHz spacing (specification,
+introduction). Such a carrier has 273 PRBs in each 0.5 ms slot, and each
+PRB of a slot is one sample packet of 144 data REs. Shared evenly, no
+instance takes more than 46 PRBs a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Core cycles a PRB
+     - Time a PRB
+     - PRBs a slot
+     - Source
+   * - Even share of the carrier
+     - 11,551
+     - 10.87 µs
+     - 46
+     - 273 PRBs over six instances
+   * - Sustained workload limit
+     - 10,400
+     - 9.79 µs
+     - 51
+     - the specification's target
+   * - Lane schedule, 8 layers and 16 beams
+     - 10,016
+     - 9.43 µs
+     - 53
+     - specification, Size and schedule
+   * - Measured on the workload, 8 layers and 16 beams
+     - 10,022
+     - 9.43 µs
+     - 53
+     - run r12, commit e33b289
+
+The rate holds only while each estimate packet leads its samples. The
+estimate packet of PRB p + 1 must end within the first 6,800 cycles of the
+data phase of PRB p (specification, Flow control). If it ends later, the
+lanes wait for the Gram, the inversion and the filter of PRB p + 1, and the
+instance falls behind the rate.
+
+Pins
+----
+
+The signal pins are 0.024 µm wide and 0.084 µm deep, at the die edge, and
+at least 0.096 µm apart (two tracks). Places are measured from the die's
+lower-left corner. The committed LEF view gives each pin exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Place along the edge (µm)
+   * - West
+     - ``sample_*``
+     - 140
+     - M4
+     - y = 59.388 to 85.212
+   * - North
+     - ``estimate_*``
+     - 68
+     - M5
+     - x = 49.404 to 55.836
+   * - East
+     - ``layer_*``
+     - 76
+     - M4
+     - y = 59.388 to 84.828
+   * - South
+     - ``ahb_*``
+     - 93
+     - M5
+     - x = 5.052 to 62.556
+   * - South
+     - ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``, ``core_clk``
+     - 4
+     - M5
+     - x = 56.988, 58.620, 60.924 and 70.140
+   * - South
+     - ``scan_*``
+     - 98
+     - M5
+     - x = 5.916 to 196.380
+
+These places were read by ``make port-clocks`` from the routed layout of
+commit e33b289. The north pins lie over the channel between the two
+estimate memories, and the west and east pins face the middle band
+(floorplan document, Pins).
+
+Port budgets
+------------
+
+Every data port is timed against its clock with the budgets below, from the
+specification's port budgets and the functional constraints. A budget
+counts from the mean clock arrival at the block's flip-flops, and every
+minimum delay is 0. The inputs were timed with a ``BUFx2_ASAP7_75t_L``
+driver and the outputs with a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Share of the period
+   * - West
+     - ``sample_*``
+     - core_clk
+     - 612 ps
+     - 612 ps
+     - 65%
+   * - North
+     - ``estimate_*``
+     - core_clk
+     - 375 ps
+     - 375 ps
+     - 40%
+   * - East
+     - ``layer_*``
+     - core_clk
+     - 425 ps
+     - 425 ps
+     - 45%
+   * - South
+     - ``ahb_*``, ``fabric_rst_n``
+     - fabric_clk
+     - 1.25 ns
+     - 1.25 ns
+     - 50%
+
+The west budget is the largest because the FFT's output flip-flops sit
+across the radio partition, and the uplink latency budget leaves no cycle
+for a retiming stage at the top. Your path from the FFT's flip-flops
+therefore gets 612 ps, and the block keeps 329 ps from its pins to its
+capture registers, which sit beside the west pins with only an input buffer
+before them. The other edges give the SoC 40% to 50% of the period.
+
+Your side must meet these budgets against the block's mean clock arrival.
+A path into the block must arrive within the input delay after that
+arrival, and must not change before it. A path out of the block has the
+output delay before the next edge, and the block holds its outputs until
+its mean arrival at that edge.
+
+The other inputs are timed as follows:
+
+* ``core_rst_n`` is asynchronous and meets only its synchronizer. Its
+  delay inside the block is bounded to one core_clk period.
+* ``fabric_rst_n`` is timed as an AHB input, because it is the fabric
+  domain's synchronous reset.
+* In functional use, each scan port has half its chain's clock period
+  (470 ps on core_clk, 1.25 ns for the fabric_clk chain).
+* Nine AHB inputs reach no register: ``ahb_hburst[2:0]``,
+  ``ahb_hprot[3:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31]``. The slave
+  decodes neither bursts nor protection, and no register has a bit 31 that
+  takes a write.
+
+Clocks
+------
+
+Both clocks enter on M5 at the south edge. Each clock tree runs a trunk
+north into the middle band and ends in leaf buffers without inverters
+(floorplan document, Clock trees). The two clocks are asynchronous to each
+other. Only the configuration and status handshakes and the core reset
+cross between them, through two-flop synchronizers (specification, Clocks,
+resets and modes).
+
+The insertion delay is the latency from the clock port to the clock pins of
+the flip-flops, taken midway between the early and the late arrival with
+the routed parasitics, the 5% derates and a ``BUFx2_ASAP7_75t_L`` driving
+the clock port. The skew is the spread of that latency over a set of
+flip-flops. Every figure in the two tables below was measured by
+``make port-clocks`` on the routed layout of commit e33b289, with each
+corner in a router session of its own.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Uncertainty, setup and hold
+     - Mean insertion delay, SS, TT, FF
+     - Skew over all flip-flops, SS, TT, FF
+   * - core_clk
+     - south, M5, x = 70.140 µm
+     - 941 ps
+     - 28 ps, 8 ps
+     - 207.7, 157.9, 130.8 ps
+     - 26.7, 20.0, 19.1 ps (12,518 flip-flops)
+   * - fabric_clk
+     - south, M5, x = 56.988 µm
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - 71.7, 54.1, 44.5 ps
+     - 1.9, 2.0, 2.3 ps (147 flip-flops)
+
+The port registers are the flip-flops that capture an input port or drive
+an output port. Offset is the distance of the group's furthest flip-flop
+from the mean arrival of its clock, to which the budgets refer.
+
+.. list-table:: Port registers
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Flip-flops
+     - Mean latency, SS, TT, FF (ps)
+     - Skew, SS, TT, FF (ps)
+     - Offset, SS, TT, FF (ps)
+   * - ``sample_*`` inputs
+     - core_clk
+     - 139
+     - 210.3, 161.4, 135.3
+     - 8.2, 4.8, 4.3
+     - 6.4, 5.3, 6.5
+   * - ``sample_tready``
+     - core_clk
+     - 1
+     - 213.1, 162.4, 135.3
+     - 0, 0, 0
+     - 5.4, 4.5, 4.5
+   * - ``estimate_*`` inputs
+     - core_clk
+     - 67
+     - 215.5, 163.2, 134.5
+     - 4.8, 3.6, 3.9
+     - 10.0, 7.4, 6.2
+   * - ``estimate_tready``
+     - core_clk
+     - 1
+     - 211.6, 160.9, 132.8
+     - 0, 0, 0
+     - 3.9, 3.0, 2.0
+   * - ``layer_*`` outputs
+     - core_clk
+     - 75
+     - 202.2, 155.6, 130.4
+     - 6.8, 4.8, 3.5
+     - 7.2, 3.6, 2.0
+   * - ``layer_tready``
+     - core_clk
+     - 10
+     - 208.0, 159.6, 133.2
+     - 4.4, 3.1, 2.5
+     - 2.6, 3.3, 3.7
+   * - ``ahb_*`` and ``fabric_rst_n`` inputs
+     - fabric_clk
+     - 81
+     - 71.6, 54.0, 44.4
+     - 1.9, 2.0, 2.3
+     - 1.0, 1.1, 1.2
+   * - ``ahb_*`` outputs
+     - fabric_clk
+     - 34
+     - 71.7, 54.1, 44.5
+     - 1.2, 1.5, 1.8
+     - 0.7, 0.9, 1.1
+
+Every port register lies within 10.0 ps of its clock's mean arrival, where
+the limit is 30 ps (floorplan document, Clock trees). The sign-off run r12
+gave 9.7 ps for the same figure with its own extraction. ``layer_tready``
+and the AHB inputs also reach the enables of clock gates (11 and 13 of
+them), which are clocked about 28 ps and 19 ps before the mean at SS, ahead
+of the flip-flops that they gate.
+
+Balance your clock tree so that the flip-flops on your side of each port
+are clocked at the block's mean arrival. In other words, take each clock
+pin as a sink whose insertion delay is the mean in the table for the
+corner that you time.
+
+Resets
+------
+
+Each reset can be asserted alone while the other domain keeps running. No
+port accepts a transfer while the logic behind it is in reset. The rules
+below are those of the interface document (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the neighbours see during the reset
+     - First transfer after release
+   * - ``core_rst_n`` alone
+     - ``sample_tready``, ``estimate_tready``, ``layer_tvalid`` and
+       ``layer_tlast`` are 0. The AHB port keeps working, and STATUS reads
+       as 0 except ``config_busy``.
+     - A beat in the first core cycle after the reset ends is taken if its
+       port shows tready. Each input drops beats up to its next start mark.
+   * - ``fabric_rst_n`` alone
+     - The slave answers OKAY with zero read data and ``ahb_hreadyout`` at
+       1. The streams keep flowing.
+     - An AHB transfer in the first fabric cycle after ``fabric_rst_n``
+       rises is taken.
+
+``core_rst_n`` is synchronized by two core_clk flip-flops, for assertion
+and release alike, so it may come from any clock domain. The tready and
+tvalid outputs fall at the first core_clk edge after the synchronizer's
+output falls, and every other core register is reset one edge later. A
+beat that moves before then is taken or given by logic not yet in reset.
+The testbench's core reset run includes pulses of one core_clk cycle.
+
+During a core reset every PRB in flight is lost. A layer packet that was
+being sent never gets its tlast, so your demapper must take
+``layer_tuser[8]``, which marks the first beat of the next packet, as the
+end of a cut one. STATUS reads as 0, except ``config_busy``, from about two
+fabric cycles after ``core_rst_n`` falls until the first status transfer
+after release. After release the core takes the configuration again before
+it accepts the first estimate beat. The estimate port then waits for a
+header (``estimate_tuser``) and the sample port for ``sample_tuser[8]``,
+and pairing resumes by PRB number.
+
+``fabric_rst_n`` is the fabric domain's synchronous reset, so it must be
+released synchronously to fabric_clk, as AHB-Lite requires, and meet the
+AHB input budget. A fabric reset returns the registers to their reset
+values, and the core applies them from the next PRB header on. Your AHB
+master must not start transfers while ``fabric_rst_n`` is low.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS (0.7 V at TT). Its
+supply pins are the M9 straps, which run north to south over the whole
+core. It has no ring and no supply pin on any other layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width
+     - Strap centres (µm)
+     - Straps
+     - Extent (µm)
+   * - VDD
+     - M9
+     - 0.8 µm
+     - x = 3.06 + 3.6 k, for k = 0 to 54
+     - 55
+     - y = 2.151 to 132.070
+   * - VSS
+     - M9
+     - 0.8 µm
+     - x = 4.86 + 3.6 k, for k = 0 to 54
+     - 55
+     - y = 2.120 to 132.039
+
+The straps were read by ``make port-clocks`` from the routed layout of
+commit e33b289. Under them the block has its own M8 straps and the rails on
+M1 and M2 (floorplan document, Power grid). The committed LEF view blocks
+M1 to M9 over the whole die, the pins excepted, so your grid must reach the
+straps from above through V9 cuts, and must feed every strap. The block's
+drop analysis feeds each net at all of its M9 straps, so the drop of your
+grid up to the straps adds to the block's own.
+
+.. list-table:: Static drop at TT
+   :header-rows: 1
+
+   * - Rail
+     - Block drop (run r12, e33b289)
+     - Share of the 2% limit
+     - Left for the SoC within 2%
+   * - VDD
+     - 1.48% (10.4 mV at power_ram0)
+     - 74%
+     - 0.52% (3.6 mV)
+   * - VSS
+     - 1.29% (9.0 mV)
+     - 64.5%
+     - 0.71% (5.0 mV)
+
+The limit of 2% per rail is the specification's. The drop was taken at the
+power of the workload at TT, 68.6 mW an instance with 1.3 mW of leakage
+(run r12), with the memories at the specification's macro power. The
+memories' part of both figures is therefore an estimate.
+
+Scan
+----
+
+Every flip-flop is on one of 48 scan chains, except the twelve flip-flops
+of the six two-flop synchronizers (``*sync.stage1_q`` and
+``*sync.stage2_q``, three synchronizers on each clock). Each chain holds
+flip-flops of one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Ports
+   * - 0 to 46
+     - core_clk
+     - 266 (37 chains) or 267 (10 chains)
+     - ``scan_in[0]`` to ``scan_in[46]``, ``scan_out[0]`` to
+       ``scan_out[46]``
+   * - 47
+     - fabric_clk
+     - 141
+     - ``scan_in[47]``, ``scan_out[47]``
+
+The chains of the routed layout of commit e33b289 hold 12,653 flip-flops.
+The scan_stitch stage lists them in ``build/flow/scan_chains.txt``, one
+flip-flop a line with its chain, position and polarity. The value inverts
+at every flip-flop, so a chain of odd length gives its bits inverted at
+``scan_out``.
+
+To shift, set ``scan_en`` and ``scan_mode`` to 1 and run both clocks at
+100 MHz from their own ports. Every clock gate then passes the clock, and
+the scan ports have a budget of 5 ns (shift mode constraints). Hold
+``core_rst_n`` still while the chains shift, because in ``scan_mode`` it
+reaches the core's reset logic directly, without its synchronizer. In
+functional use ``scan_en`` and ``scan_mode`` must be 0, and every
+``scan_out`` is then 0. ``make scan-shift`` shifts a pattern through every
+chain of the routed netlist, and it found no wrong bit at commit e33b289.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into
+``build/handoff``. The committed LEF and Liberty views come from this
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners or modes
+     - How it is made
+   * - GDS
+     - ``mmse_detector.gds``
+     -
+     - The routed DEF streamed by KLayout with the cells' own GDS. The
+       memories are empty cells.
+   * - LEF
+     - ``mmse_detector.lef``
+     -
+     - An abstract with the pins, the M9 straps as supply pins, and every
+       layer that the block uses blocked over the whole die.
+   * - Netlist
+     - ``mmse_detector.v``
+     -
+     - The routed netlist without taps and fillers.
+   * - SPEF
+     - ``mmse_detector_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - SS, TT, FF
+     - Extracted from the routed layout. A short or an open stops it.
+   * - SDC
+     - ``mmse_detector_func.sdc``, ``mmse_detector_shift.sdc``
+     - func, shift
+     - Each mode's constraints as read on the built trees, with the port
+       budgets referred to the measured mean clock arrival.
+   * - Liberty
+     - ``mmse_detector_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - SS, TT, FF
+     - A timing model written with the routed parasitics, each corner in
+       a router session of its own (``make handoff-liberty CORNER=ss``,
+       ``tt`` or ``ff``). The functional constraints are read without their
+       driving cells, so that your own drivers are not counted twice.
+
+What the views leave out
+------------------------
+
+* The memories have typical timing views only, which serve all three
+  corners. Their timing figures are estimates and carry a 10% derate, and
+  their layouts are not in the GDS.
+* The kit has one set of extraction rules, so the SS, TT and FF SPEF files
+  are the same, and the SS and FF Liberty views carry the same wires as TT.
+* The DRC deck of the sign-off checks a fifth of the die's 10 µm windows
+  in a run. Run r12 and two more draws on its GDS checked at most three
+  fifths of them, and the other windows were not checked.
+* The kit has no antenna rules, so no antenna check was run.

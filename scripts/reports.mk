@@ -1,0 +1,59 @@
+# Reports on the routed block
+
+REPORT_DIR := $(BUILD)/reports
+REPORT_CORNERS := ss tt ff
+REPORT_ROUTED ?= $(FLOW_DIR)/detail_route.odb
+PORT_CLOCK_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/port_clocks_$(corner).txt)
+
+.PHONY: port-clocks
+
+# Each corner runs in a router session of its own, since with several corners loaded the arrivals
+# mix corners. The report is written only when every group was found.
+$(PORT_CLOCK_REPORTS): $(REPORT_DIR)/port_clocks_%.txt: $(REPORT_ROUTED) scripts/port_clocks.tcl constraints/func.sdc \
+    $(FLOW_COMMON)
+	@mkdir -p $(REPORT_DIR)
+	@echo "report port-clocks $*"
+	@PORT_CLOCKS_CORNER=$* PORT_CLOCKS_ROUTED=$(REPORT_ROUTED) PORT_CLOCKS_REPORT=$@ \
+	    $(ROUTER) scripts/port_clocks.tcl > $(REPORT_DIR)/port_clocks_$*.log 2>&1; \
+	status=$$?; \
+	grep "^port_clocks: " $(REPORT_DIR)/port_clocks_$*.log; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/port_clocks_$*.log | tail -5; \
+	    echo "port-clocks $* failed, log in $(REPORT_DIR)/port_clocks_$*.log"; rm -f $@; exit 1; fi
+
+# Table of the mean latency, the skew within each group and the furthest register from the clock's
+# mean, one column set a corner. A line that does not parse, or a group missing at a corner, fails.
+define PORT_CLOCKS_TABLE
+FNR == 1 { files++; corner[files] = toupper(FILENAME); sub(/.*PORT_CLOCKS_/, "", corner[files]); sub(/\.TXT$$/, "", corner[files]) }
+/^#/ || /^(flop|gates|idle|pins|straps) / { next }
+/^(clock|group) / {
+    fields = ($$1 == "group") ? 9 : 8
+    if (NF != fields || $$4 !~ /^[0-9]+$$/ || $$6 !~ /^[0-9.]+$$/ || $$8 !~ /^[0-9.]+$$/ || $$NF !~ /^[0-9.]+$$/) {
+        print "port-clocks: unparsed line in " FILENAME ": " $$0; failed = 1; exit 1
+    }
+    name = ($$1 == "clock") ? "all flip-flops" : $$2
+    if (!(name SUBSEP $$3 in seen)) { seen[name, $$3] = 1; order[++rows] = name SUBSEP $$3; count[name, $$3] = $$4 }
+    mean[name, $$3, files] = $$6; skew[name, $$3, files] = $$8; off[name, $$3, files] = ($$1 == "group") ? $$9 : "-"
+    next
+}
+{ print "port-clocks: unparsed line in " FILENAME ": " $$0; failed = 1; exit 1 }
+END {
+    if (failed) exit 1
+    printf "%-16s %-10s %6s", "group", "clock", "flops"
+    for (f = 1; f <= files; f++) printf "  %7s %5s %5s", corner[f] " mean", "skew", "off"
+    printf "\n"
+    for (r = 1; r <= rows; r++) {
+        split(order[r], key, SUBSEP)
+        printf "%-16s %-10s %6d", key[1], key[2], count[key[1], key[2]]
+        for (f = 1; f <= files; f++) {
+            if (!((key[1], key[2], f) in mean)) { print "\nport-clocks: " key[1] " missing at " corner[f]; exit 1 }
+            printf "  %7.1f %5.1f %5s", mean[key[1], key[2], f], skew[key[1], key[2], f], off[key[1], key[2], f]
+        }
+        printf "\n"
+    }
+    print "latency midway between early and late arrival, ps; off: furthest flip-flop from the mean of all its clock's flip-flops"
+}
+endef
+export PORT_CLOCKS_TABLE
+
+port-clocks: $(PORT_CLOCK_REPORTS)
+	@awk "$$PORT_CLOCKS_TABLE" $^
