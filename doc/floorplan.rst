@@ -171,7 +171,8 @@ Channels
      - 21.6
      - the row register, the registered read data of both estimate
        memories and the read multiplexer, about 1,000 flip-flops and their
-       logic, at about half density over the memories' height
+       logic; the routed layout of e33b289 fills it to about 72%, and
+       up to 97% in its densest 10 µm bins (Routed layout by unit)
    * - between the power memories
      - 5.4
      - the buffers of the pins that face it, on 3.24 µm of rows inside the
@@ -549,11 +550,93 @@ routes after global routing, and extraction after detailed routing.
      - 67 s
 
 TNS is 0 at every corner in all three. Hold repair added about 3,900 buffers
-after the tree and 940 after global routing, most of them on the short hops
-from one scan flip-flop to the next. Global routing used 15.0% of the
+after the tree and 940 after global routing. Only 1,104 of the routed
+layout's 4,835 hold buffers lead to a scan input alone, and the rest end at
+functional pins. Global routing used 15.0% of the
 tracks without overflow, and its tightest gcell was at 111% of what
 detailed routing can fill. Detailed routing left no marker. The runs that
 led to this grid and these memory places are in the run records (r10).
+
+Routed layout by unit
+---------------------
+
+.. image:: layout_routed.png
+   :width: 100%
+
+``make picture-routed`` draws the routed layout with each standard cell
+coloured by the unit that it belongs to. After synthesis only the registers
+keep their unit's name, so every other cell takes the unit of the registers
+that it feeds, or else that of the cell that drives it. Taps, the clock
+trees, hold buffers that lead only to a scan input and buffers of nets with
+more than 40 pins stay grey. The cells of the memory wrappers have a colour
+of their own. Fillers and wires are left out. Each memory carries its
+instance name, and its thick edge is the one with the pins. The black bars
+on the die's edges show where each group of ports lies.
+
+You can read the data flow from west to east. The samples enter on the west
+edge into the capture column, which writes the two staging memories beside
+it. Their pins face east into the lanes, which fill the middle band with
+lane 0 above lane 1. The estimate rows enter on the north edge over the
+writer channel. The read registers of both estimate memories fill most of
+that channel and feed the lanes below it, and the estimate writer sits at
+the top of the channel and south of power_ram0. Beam power and the ranker
+fill the north-east, facing the pins of the three power memories, and the
+ranker's slices form the row of columns at about y = 96 µm. The lane
+sequencer lies in the centre between the lanes and the scalers, with smaller
+groups south of the ranker and by the south end of coefficient_ram. The
+scalers surround coefficient_ram, whose pins face west, and reach the
+``layer_*`` pins on the east edge. The south band holds the inversion. The
+FMA and its slices lie west of gram_ram, whose pins face them, and the
+inverse sequencer and the Gram conversion lie around and east of it. The AHB
+registers and the reset control sit at the south edge by the west end of the
+FMA, near their ports.
+
+``make picture-routed`` also writes the density of the cells in 10 µm bins
+of the die to ``build/flow/picture_routed.log``. It is the area of the
+standard cells, taps aside, over the part of the core that lies outside the
+memories and their halos, for the 204 bins that have at least half their
+area free. The median bin is at 58%. The twelve densest bins are these (x
+and y from the die's lower-left corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (µm)
+     - y (µm)
+     - Density
+     - Place
+     - Cells there, by area
+   * - 40 to 60
+     - 100 to 120
+     - 81 to 97%
+     - writer channel
+     - estimate memories' read registers 63 to 75%, estimate writer 21 to
+       34%
+   * - 50 to 60
+     - 90 to 100
+     - 86%
+     - writer channel
+     - estimate memories' read registers 73%, estimate writer 24%
+   * - 0 to 10
+     - 30 to 60
+     - 89 to 92%
+     - capture column
+     - capture
+   * - 160 to 170
+     - 40 to 50
+     - 88%
+     - west of coefficient_ram
+     - scalers 72%, lane sequencer 27%
+   * - 70 to 80
+     - 20 to 30
+     - 86%
+     - south band
+     - FMA 98%
+   * - 160 to 180
+     - 90 to 100
+     - 82 to 85%
+     - north-east
+     - beam power and ranker 93 to 95%
 
 Running the flow
 ----------------
