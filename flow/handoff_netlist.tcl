@@ -1,9 +1,8 @@
 # Routed netlist for hand-off
 
 source flow/common.tcl
+source flow/handoff_common.tcl
 open_stage detail_route
-set folder build/handoff
-file mkdir $folder
 
 # physical-only masters
 set masters {}

@@ -1,9 +1,8 @@
 # Routed parasitics for hand-off
 
 source flow/common.tcl
+source flow/handoff_common.tcl
 open_stage detail_route
-set folder build/handoff
-file mkdir $folder
 
 # extract
 # Without -for_timing the extraction stops on a short or an open, so that no parasitics of a faulty

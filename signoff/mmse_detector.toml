@@ -179,3 +179,12 @@ build = "python3 tests/faults/bypass_clock_gate.py"
 command = "make check-clock-gating-only"
 says = "is ungated and not listed"
 needs = ["build/flow/detail_route.def"]
+
+# committed hand-off views, equal to those that 'make handoff' builds ('make views' copies them)
+[[rebuilt]]
+committed = "views/mmse_detector.lef"
+built = "build/handoff/mmse_detector.lef"
+
+[[rebuilt]]
+committed = "views/mmse_detector_*.lib"
+built = "build/handoff/mmse_detector_*.lib"
