@@ -153,8 +153,13 @@ bench-sim:
 model-selftest:
 	SELFTEST_SIM="$(SIMULATOR_SELFTEST)" model/run_selftest.sh
 
-# the test command: the bench, the flow through placement and the checks that need no routing
-ci: bench place check-floorplan equivalence early
+# The test command: the bench, the flow through placement and the checks that need no routing.
+# The bench runs beside synthesis and the layout stages, each on its own threads.
+.PHONY: ci-flow
+ci:
+	$(MAKE) -j 2 --no-print-directory bench ci-flow
+
+ci-flow: place check-floorplan equivalence early
 
 # Sign-off: the routed design and its hand-off views, every check of the sign-off command in both
 # modes at every corner, then the project's own checks. Every step runs, and the target fails if
