@@ -18,6 +18,10 @@ SIMULATOR_SELFTEST := poppy sim --top model_selftest --seed 1 -f
 SIMULATOR_BENCH := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top mmse_detector_tb --seed 1 -f
 EQUIVALENCE := eqcheck --config
 
+# reference and netlist of a small unit, for the mutant proofs
+REFERENCE := gatesyn ref
+UNIT_SYNTHESIS := gatesyn --same-polarity --registers keep
+
 # versions, which count in the content sums
 TOOL_VERSIONS := gatesyn 0.19.0; laypnr 0.25.0; poppy 2026-12-14; eqcheck 0.14.0
 
