@@ -190,3 +190,5 @@ include tests/powerup/rules.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include flow/handoff.mk
+
+include tools/mutant_equivalence.mk
