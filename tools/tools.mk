@@ -13,9 +13,11 @@ ROUTER := laypnr -threads $(THREADS) -exit
 FLOW_HOOKS := tools/hooks
 
 # simulator and equivalence check
+# The testbench runs on the RTL here, so it also builds its checks from
+# inside the design, which the sign-off build leaves out.
 SIMULATOR := poppy
 SIMULATOR_SELFTEST := poppy sim --top model_selftest --seed 1 -f
-SIMULATOR_BENCH := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top mmse_detector_tb --seed 1 -f
+SIMULATOR_BENCH := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps +define+INTERNAL_CHECKS --top mmse_detector_tb --seed 1 -f
 EQUIVALENCE := eqcheck --config
 
 # reference and netlist of a small unit, for the mutant proofs
