@@ -153,13 +153,14 @@ bench-sim:
 model-selftest:
 	SELFTEST_SIM="$(SIMULATOR_SELFTEST)" model/run_selftest.sh
 
-# The test command: the bench, the flow through placement and the checks that need no routing.
+# The test command: the bench in both simulators, the flow through placement and the checks that
+# need no routing.
 # The bench runs beside synthesis and the layout stages, each on its own threads.
 .PHONY: ci-flow
 ci:
 	$(MAKE) -j 2 --no-print-directory bench ci-flow
 
-ci-flow: place check-floorplan equivalence early
+ci-flow: bench-sim place check-floorplan equivalence early
 
 # Sign-off: the routed design and its hand-off views, every check of the sign-off command in both
 # modes at every corner, then the project's own checks. Every step runs, and the target fails if

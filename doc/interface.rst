@@ -5,7 +5,8 @@ This document tells you what the block does at its ports and registers,
 fully enough to verify it. The formats and the arithmetic are in the
 specification. Where two requests can meet on one address or resource,
 the outcome is given here, or it is stated that the order is free and
-cannot be seen at the ports.
+cannot be seen at the ports, with the testbench run that shows it. Runs
+are named by their ``+test`` plusarg.
 
 Streams
 -------
@@ -32,6 +33,13 @@ Within a packet, rows are taken at one beat a cycle. A valid packet
 occupies one estimate half from its header until the end of its filter
 phase. An invalid header (layer count outside 2 to 8) frees its half at
 once, but keeps a context until its zeros have been sent.
+
+A header shown at an idle north port is accepted in the cycle after it is
+taken. A header taken right after a valid packet waits in the skid buffer
+until the ranker has read the totals. While both halves are held, the next
+header is held at the pins until the filter phase of the older PRB in the
+estimate memory has ended, and it then takes that PRB's half. In
+``+test=workload`` every header from the third on waits in this way.
 
 Samples (west)
 ^^^^^^^^^^^^^^
@@ -73,6 +81,12 @@ has number S and the oldest unpaired context has number P:
      - the context is dropped, STATUS.estimate_dropped is set, and the
        next context is compared
 
+Two contexts with one number are paired in arrival order. The older is
+paired with the first sample packet of that number, and the newer is
+compared with the next sample packet, which drops it if that packet is
+ahead. Two sample packets with one number are treated the same way, the
+second being dropped against the next context (``+test=errors``).
+
 A dropped PRB gives no beats on the east port. Its estimate half is freed
 after its last row has arrived. A dropped estimate packet with a valid
 header has still added its powers to the bundle totals, because the
@@ -82,7 +96,8 @@ Shared resources inside the block
 ---------------------------------
 
 None of these conflicts can be seen at the ports except as the stalls
-listed above. They are given here because they fix the order of events.
+listed above. They are given here because they fix the order of events. A
+wrong order would show as a wrong answer in the run named.
 
 .. list-table::
    :header-rows: 1
@@ -90,68 +105,149 @@ listed above. They are given here because they fix the order of events.
    * - Resource
      - Requests that can meet
      - Outcome
+     - Run
    * - estimate halves
-     - the estimate writer's rows of PRB p + 1 and the Gram and filter
+     - the estimate writer's rows of PRB p + 2 and the Gram and filter
        reads of PRB p
      - never on one half: a half belongs to one PRB from its header to
        the end of its filter phase, and a header waits for a free half
+     - workload
+   * - estimate memories
+     - a row write and a read of one half in one cycle
+     - never, because of the rule above
+     - every run
    * - power memories' read port
      - the read-modify-write of a packet's rows and the ranker's 64 reads
      - the ranker starts after the last write of the packet, and
        estimate_tready is 0 while it reads, so they never meet
+     - workload
    * - power memory rows
      - the read and the write of one beam's totals
      - four cycles apart, so successive beams never meet on one row
+     - workload
    * - gram_ram write port
      - converted Gram entries of PRB p + 1 and the inversion's results of
        PRB p
      - the inversion wins, and the Gram entry waits; the lanes stop at a
        beam boundary if the converter is full
+     - workload, layers
    * - gram_ram read port
      - the filter phase's row loads and the inversion's operand reads
      - the row load wins, and the inversion waits one cycle
+     - workload
    * - gram_ram regions
      - Gram(p + 1) and the inversion of PRB p
      - PRBs alternate between the two regions, and a Gram phase waits
        until its region's last inversion is done
+     - workload, mixed
    * - 16-bit rows of G⁻¹
      - the inversion of PRB p + 1 and the filter of PRB p
      - the inversion writes its rows only after the filter of PRB p has
        loaded its last row
+     - workload, mixed
    * - coefficient halves
      - the filter of PRB p + 1 and the data phase of PRB p
      - halves alternate by PRB; a filter phase starts only when its half
        has been read for the last time by the data phase before, so the
        last reads of data(p − 1) are in flight while filter(p + 1) writes
        the other half
+     - workload, mixed
    * - staging ring
      - writes of new beats and reads of the data phase
      - a slot is written only after the data phase has released it
+     - workload
+   * - gram_ram, coefficient_ram, staging and power memories
+     - a read and a write of one word in one cycle
+     - never, because of the rules above; the read data would be unknown
+     - every run
    * - context queue
      - a header of PRB p + 4 and the contexts of p to p + 3
      - the header waits (estimate_tready 0) until a context is free
+     - errors
+
+The four-state runs (``make bench-sim``) build the testbench with
+``INTERNAL_CHECKS`` and watch these resources from inside the RTL. A run
+fails on a read and a write of one memory word or one estimate half in one
+cycle, on a total's read and a ranker read in one cycle, on a Gram entry
+written to the region being inverted, on a valid header that takes a held
+estimate half, and on a bank index of the inverse sequencer (old_bank_q and
+the two banks after it) that is unknown, repeated or above 2, since that
+index selects entries of 3-entry arrays. ``+test=workload`` also fails if
+one of its meetings in the table never happened. The sign-off runs leave
+these checks out, because the same testbench runs on the netlists, where
+the names inside the design do not exist.
 
 Registers
 ---------
 
 The AHB-Lite slave on fabric_clk has zero wait states. ahb_hreadyout is
 always 1 and ahb_hresp always OKAY, also during a fabric reset. Read data
-comes from a register loaded at the end of the address phase. A read in
-the address phase that follows a write to the same register returns the
-written value. The register map is in the specification.
+comes from a register loaded at the end of the address phase. The register
+map is in the specification.
 
-Configuration (CONFIG, PIVOT_FLOOR, CONTROL.clear_errors) reaches the core
-in a handshake of about ten core cycles and four fabric cycles.
-STATUS.config_busy is 1 from a write until the core has taken it. A PRB
-uses the configuration in force when its header is accepted. A write that
-lands while a header is being accepted takes effect from the next
-header, and the order is not visible otherwise. clear_errors clears the
-sticky bits when it reaches the core. An error event in the same core
-cycle sets its bit again.
+Configuration (CONFIG, PIVOT_FLOOR and CONTROL.clear_errors) reaches the
+core in a handshake that starts at the first fabric edge after the write's
+data phase and carries the values that the registers hold then. The core
+takes it at the third core edge after that fabric edge, or at the fourth
+when a synchronizer resolves late. STATUS.config_busy is 1 from the data
+phase of the write until the core has taken the last configuration and two
+status transfers have followed. A PRB uses the configuration in force in
+the core when its header is accepted. clear_errors clears the sticky bits
+at the core edge after the one that takes it, and leaves prb_count alone.
 
 STATUS is a mirror of the core's status, renewed by transfers that repeat
 while the core runs, so a STATUS read lags the core by up to about twenty
 fabric cycles.
+
+In the table, a header counts from the edge at which it is taken at an idle
+north port, and a write from the edge that ends its data phase.
+
+.. list-table:: Requests that meet at the registers
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Run
+   * - a read in the address phase that follows a write to the same
+       register
+     - the read returns the written value
+     - fabric_reset
+   * - a STATUS read in the data phase of a CONFIG or PIVOT_FLOOR write
+     - config_busy reads 1
+     - fabric_reset
+   * - a write while an earlier configuration is on its way
+     - the transfer on its way keeps its values, and another follows with
+       the registers' values when it starts; the core ends with the last
+       values written, and values in between may never reach it
+     - fabric_reset
+   * - CONTROL.clear_errors and CONFIG written back to back
+     - both reach the core, in one transfer or the clear first
+     - errors
+   * - a configuration that the core takes in the cycle in which it
+       accepts a header
+     - the PRB uses the old configuration, and the new one applies from
+       the next header; at the ports, a header taken before the write
+       uses the old configuration, one taken 7.5 ns (three fabric cycles)
+       or more after it the new one, and one in between either
+     - fabric_reset
+   * - clear_errors in the core cycle of an error event
+     - the bit stays set; at the ports, the header error of a header taken
+       before the CONTROL write is cleared, that of a header taken 7.5 ns
+       or more after it stays set, and that of one in between either
+     - errors
+   * - a STATUS read in the fabric cycle in which a status transfer lands
+     - the read returns the mirror from before the transfer; the ports
+       cannot tell this from the lag, so the order is free
+     - every run
+   * - a core reset during an AHB transfer
+     - the transfer completes as usual, and a configuration written during
+       the reset reaches the core after it (see Core reset alone)
+     - core_reset
+   * - a fabric reset while a configuration is on its way to the core
+     - the core may still take the configuration on its way, and then
+       takes the defaults, which apply from the next header after they
+       arrive (see Fabric reset alone)
+     - fabric_reset
 
 Resets
 ------
@@ -171,10 +267,11 @@ was taken or given by logic that was not yet in reset.
 During the reset every PRB in flight is lost, the bundle totals become
 invalid and the sticky status and PRB count return to 0. A layer packet
 that was being sent never gets its tlast. The fabric domain keeps its
-registers. STATUS reads as 0, except config_busy, from about two fabric
-cycles after core_rst_n falls until the first status transfer after
-release. config_busy stays 1 until the core has taken the configuration
-again.
+registers, and AHB transfers complete as usual. STATUS reads as 0, except
+config_busy, from about two fabric cycles after core_rst_n falls until the
+first status transfer after release. config_busy stays 1 until the core has
+taken the configuration again, and a configuration written during the reset
+is the one that the core takes after it.
 
 After release the core takes the configuration again before it accepts
 the first estimate beat. Each input then drops beats until its next
@@ -192,6 +289,11 @@ which applies them from the next header on. Traffic keeps flowing. A
 transfer in the first fabric cycle after fabric_rst_n rises is taken.
 During the reset the slave answers OKAY with zero read data, and an AHB
 master must not start transfers, as AHB-Lite requires.
+
+STATUS reads 0, apart from config_busy, until the first status transfer
+after the reset, at least eight fabric cycles after fabric_rst_n rises.
+It then shows the core's sticky bits and PRB count again, which the
+fabric reset leaves alone (``+test=fabric_reset``).
 
 Scan
 ----

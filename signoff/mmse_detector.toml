@@ -188,3 +188,8 @@ built = "build/handoff/mmse_detector.lef"
 [[rebuilt]]
 committed = "views/mmse_detector_*.lib"
 built = "build/handoff/mmse_detector_*.lib"
+
+# the bench's check on the inverse sequencer's bank index, which the patch builds in
+[[fault]]
+patch = "tests/faults/inverse_bank_past_end.patch"
+fails = "bench:run/test=workload"
