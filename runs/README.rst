@@ -150,3 +150,33 @@ placement, without taps and memories.
      -
      -
      -
+   * - `r14 <r14_mutant_proofs.rst>`_
+     - 2945af5
+     - equivalence proofs of the two surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r15 <r15_clock_gating_and_faults.rst>`_
+     - 1cee06a (layout of e33b289)
+     - clock-gated share; the project's checks as sign-off faults
+     -
+     -
+     -
+     -
+     -
+     - 56,946
+     -
+   * - `r16 <r16_handoff_views.rst>`_
+     - 1cee06a (layout of e33b289)
+     - hand-off views built, committed and read back
+     - +10.6 (netlist and SPEF)
+     - 0
+     - +23.7 at SS
+     -
+     -
+     - 56,946
+     -
