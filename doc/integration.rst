@@ -490,3 +490,12 @@ What the views leave out
   in a run. Run r12 and two more draws on its GDS checked at most three
   fifths of them, and the other windows were not checked.
 * The kit has no antenna rules, so no antenna check was run.
+* The Liberty views model the functional mode only. The 48 ``scan_out``
+  pins have no arcs, so you must time shift from the netlist and SPEF with
+  the shift SDC.
+* The Liberty views carry no on-chip variation. Set your own derates, and
+  time the block's ports with propagated clocks: with ideal clocks the port
+  figures were about 190 ps off at SS (run r16).
+* The GDS top cell holds two boxes on layer 31/0, which the kit's layer map
+  does not name. They are the DEF's soft placement blockages between the
+  power memories, and the sign-off DRC passes with them.
