@@ -380,13 +380,13 @@ grid up to the straps adds to the block's own.
      - Share of the 2% limit
      - Left for the SoC within 2%
    * - VDD
+     - 1.29% (9.0 mV at power_ram2)
+     - 64.5%
+     - 0.71% (5.0 mV)
+   * - VSS
      - 1.48% (10.4 mV at power_ram0)
      - 74%
      - 0.52% (3.6 mV)
-   * - VSS
-     - 1.29% (9.0 mV)
-     - 64.5%
-     - 0.71% (5.0 mV)
 
 The limit of 2% per rail is the specification's. The drop was taken at the
 power of the workload at TT, 68.6 mW an instance with 1.3 mW of leakage
