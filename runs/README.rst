@@ -180,3 +180,13 @@ placement, without taps and memories.
      -
      - 56,946
      -
+   * - `r17 <r17_make_signoff_recorded.rst>`_
+     - 06206e7
+     - make signoff from a clean checkout, SIGNOFF PASS, recorded
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,946
+     - 9,453
