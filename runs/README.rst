@@ -190,3 +190,13 @@ placement, without taps and memories.
      - 0
      - 56,946
      - 9,453
+   * - `r18 <r18_release.rst>`_
+     - 06206e7
+     - release run of 1.0, SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,946
+     - 9,453
