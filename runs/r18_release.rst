@@ -4,9 +4,10 @@ r18: release run of 1.0
 The release run of commit 06206e7 ran on the build that ``make signoff``
 had made from a fresh clone with an empty build folder and ``HOME`` (run
 r17), with ``signoff run signoff/mmse_detector.toml --release -j 8`` into a
-folder of its own. It was started once the build and the hand-off views
-were complete and the whole run of r17 had ended its checks, while r17's
-project checks were still running, and it took 5,225 s. Nothing was open:
+folder of its own. To save time it was started while r17's own sign-off
+run was still in its last checks (rtl and faults) and before r17's project
+checks, on the build, GDS and hand-off views that r17 had finished making.
+It took 5,225 s. Nothing was open:
 
 ::
 
