@@ -224,4 +224,9 @@ bench beside the flow: the flow, the equivalence proof and the early run
 ended after about 10 minutes, and the bench with coverage and mutants set
 the end. On a fresh clone of 06206e7, which adds the four-state bench run,
 it took 1,878 s while this make signoff shared the machine, which is no
-measure of CI alone.
+measure of CI alone. A second fresh clone of 06206e7 took 1,934 s while
+only the last 17 minutes of the release run (r18) shared the machine. Its
+bench check took 1,596 s, against 528 s at e6b402d, so the testbench's new
+stimulus for the interface rules (commit 5a6a837) made CI miss its aim of
+about 20 minutes. How much of that is the simulator's build and how much
+the runs was not measured.
