@@ -7,10 +7,39 @@ DESIGN := design.json
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# the RTL files that a design description names
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+
+# The layout that the hand-off, the sign-off and the project's checks read: release 1.1, the ECO on
+# the routed layout of release 1.0, or with LAYOUT=1.0 the layout of release 1.0 itself.
+LAYOUT ?= 1.1
+ECO_DIR := $(BUILD)/eco
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_SOURCES)/design.json
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ifeq ($(LAYOUT),1.0)
+LAYOUT_DIR := $(BUILD)
+ROUTED_DIR := $(FLOW_DIR)
+LAYOUT_DESIGN := $(DESIGN)
+VIEWS_DIR := views
+SIGNOFF_NAME := $(TOP)
+else ifeq ($(LAYOUT),1.1)
+LAYOUT_DIR := $(ECO_DIR)
+ROUTED_DIR := $(ECO_FLOW_DIR)
+LAYOUT_DESIGN := $(ECO_DESIGN)
+VIEWS_DIR := views/1.1
+SIGNOFF_NAME := $(TOP)_eco
+else
+$(error LAYOUT is 1.0 or 1.1, not $(LAYOUT))
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+LAYOUT_RTL = $(call design_files,$(LAYOUT_DESIGN))
 
 # sources from the design description, unless given on the command line
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+RTL ?= $(call design_files,$(DESIGN))
 PARAMETERS ?=
 SLICE_TABLE ?= flow/slices.tsv
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -18,17 +47,18 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
-.PHONY: all synth $(STAGES) place gds route picture picture-routed check-floorplan early bench bench-sim model-selftest ci signoff clean FORCE
+.PHONY: all synth $(STAGES) place gds route picture picture-routed check-floorplan early bench bench-sim model-selftest ci signoff signoff-1.0 clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 # Content sums
-# A step runs again when the content of its inputs changes, whatever their dates: each sum file is
-# rewritten only when the sum differs, and the step's result depends on the sum file alone.
+# A step runs again when the content of its inputs changes, whatever their dates or paths: each sum
+# file is rewritten only when the sum differs, and the step's result depends on the sum file alone.
+# The sums leave out the files' names, so that a build folder elsewhere finds its steps up to date.
 define content_sum
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@{ for file in $(2); do sha256sum < $$file || exit 1; done; echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
@@ -61,7 +91,7 @@ detail_place_INPUT := $(FLOW_DIR)/global_place.odb constraints/func.sdc
 
 define stage
 $(FLOW_DIR)/$(1).sum: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON) FORCE
-	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON),$(TOOL_VERSIONS) $(THREADS) $(NETLIST) $(SLICE_TABLE))
+	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON),$(TOOL_VERSIONS) $(THREADS))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	@echo "stage $(1)"
@@ -101,15 +131,19 @@ $(1): $(FLOW_DIR)/$(1).odb
 endef
 $(foreach name,$(ROUTE_STAGES),$(eval $(call route_stage,$(name))))
 
-# the GDS, streamed by KLayout, and the final DEF
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/detail_route.odb flow/gds.py
+# the GDS, streamed by KLayout, and the final DEF, from a routed folder
+define stream_gds
 	@echo "stage gds"
 	@start=$$(date +%s); \
-	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/detail_route.def -rd gds_file=$@ \
-	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(FLOW_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }; \
-	cp $(FLOW_DIR)/detail_route.def $(FLOW_DIR)/final.def; \
-	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/gds.time
+	klayout -zz -r flow/gds.py -rd def_file=$(1)/detail_route.def -rd gds_file=$(1)/final.gds \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(1)/gds.log 2>&1 \
+	    || { tail -20 $(1)/gds.log; exit 1; }; \
+	cp $(1)/detail_route.def $(1)/final.def; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(1)/gds.time
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/detail_route.odb flow/gds.py
+	$(call stream_gds,$(FLOW_DIR))
 
 gds: $(FLOW_DIR)/final.gds
 
@@ -124,30 +158,35 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 picture: $(FLOW_DIR)/layout.png
 
 # picture of the routed layout, its cells coloured by unit, drawn by KLayout
-$(FLOW_DIR)/layout_routed.png: $(FLOW_DIR)/detail_route.odb flow/picture_units.py
+$(ROUTED_DIR)/layout_routed.png: $(ROUTED_DIR)/detail_route.odb flow/picture_units.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py \
-	    -rd def_file=$(FLOW_DIR)/detail_route.def -rd image_file=$@ \
-	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(FLOW_DIR)/picture_routed.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+	    -rd def_file=$(ROUTED_DIR)/detail_route.def -rd image_file=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ROUTED_DIR)/picture_routed.log 2>&1 \
+	    || { tail -20 $(ROUTED_DIR)/picture_routed.log; exit 1; }
 
-picture-routed: $(FLOW_DIR)/layout_routed.png
+picture-routed: $(ROUTED_DIR)/layout_routed.png
 
-# the floorplan and scan targets, held against the placed design
+# The floorplan and scan targets, held against the placed design. The ECO starts from the routed
+# layout of this placement and moves none of its cells.
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(ROUTER) scripts/check_floorplan.tcl
 
-# constraints and taps, in every mode
+# constraints and taps, in every mode, on the placement of release 1.0
 early: $(FLOW_DIR)/detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff-early
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff-early
 
 # testbench, its coverage and its mutants, by the sign-off command
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench
+bench: $(LAYOUT_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(LAYOUT_DIR)/signoff-bench
+
+# the mutants check alone
+bench-mutants: $(LAYOUT_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(LAYOUT_DIR)/signoff-mutants
 
 # the testbench in the four-state simulator
-bench-sim:
-	BENCH_SIMULATOR="$(SIMULATOR_BENCH)" scripts/run_bench.sh $(BUILD)/bench-sim
+bench-sim: $(LAYOUT_DESIGN)
+	BENCH_DESIGN=$(LAYOUT_DESIGN) BENCH_SIMULATOR="$(SIMULATOR_BENCH)" scripts/run_bench.sh $(LAYOUT_DIR)/bench-sim
 
 # the model's self-test
 model-selftest:
@@ -155,10 +194,14 @@ model-selftest:
 
 # The test command: the bench in both simulators, the flow through placement and the checks that
 # need no routing.
-# The bench runs beside synthesis and the layout stages, each on its own threads.
-.PHONY: ci-flow
+# The bench runs beside synthesis and the layout stages, each on its own threads. The sign-off
+# command compiles the bench once for each check and takes those builds one at a time on its
+# threads, so the mutants check runs in a sign-off run of its own beside the other bench checks.
+# Two flow steps run at a time: the four-state runs beside synthesis, and the equivalence proof
+# beside the early sign-off run.
+.PHONY: ci-flow bench-mutants
 ci:
-	$(MAKE) -j 2 --no-print-directory bench ci-flow
+	$(MAKE) -j 4 --no-print-directory bench bench-mutants ci-flow BENCH_CHECKS=lock,design,bench,coverage
 
 ci-flow: bench-sim place check-floorplan equivalence early
 
@@ -169,9 +212,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PROJECT_CHECKS ?= check-floorplan check-slices check-vt check-outline check-clock-gating scan-shift powerup
 
-signoff: route handoff
+signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) handoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
 	    || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_PROJECT_CHECKS); do \
 	  echo "signoff: project check $$check"; \
@@ -180,9 +223,14 @@ signoff: route handoff
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every project check passed"
 
+# release 1.0 as it was signed off
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff LAYOUT=1.0
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence \
-	    $(BUILD)/handoff $(BUILD)/checks $(BUILD)/scan-shift $(BUILD)/powerup $(BUILD)/reports
+	    $(BUILD)/handoff $(BUILD)/checks $(BUILD)/scan-shift $(BUILD)/powerup $(BUILD)/reports \
+	    $(BUILD)/signoff-mutants $(BUILD)/bench-sim $(ECO_DIR)
 
 FORCE:
 
@@ -192,4 +240,5 @@ include scripts/checks.mk
 include scripts/reports.mk
 include flow/handoff.mk
 
+include flow/eco.mk
 include tools/mutant_equivalence.mk

@@ -184,3 +184,73 @@ Second review
      - estimate_tready is 0 before a header while all four contexts are in
        use.
      - +test=errors (consecutive invalid headers with estimates far ahead)
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (the clear ECO and the open findings of release
+1.0) lists the findings below, each with its failing case and the fix that
+the release carries. Each run or check named here passed on the release
+1.1 build (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A clear taken by the configuration sender before the core reset
+       reaches the fabric domain stays in the sender's held request through
+       the reset, and the core captures and applies it after release.
+       Dropping the clear that waits in the fabric registers does not fix
+       it.
+     - high
+     - The fabric side drops a waiting clear while the core is in reset,
+       and the core drops the clear of the first transfer after its link
+       reset, which covers the held request and a transfer taken in the
+       cycle that the reset cuts short.
+     - the clear cases of +test=core_reset on the RTL and, in the sign-off
+       command's gate simulation, on the ECO netlist; the fault that
+       removes the RTL patch
+   * - 2
+     - The 16-cycle link guard and the synchronizers leave about ten fabric
+       cycles after the release in which a clear may go either way, so a
+       run written without them fails a correct fix.
+     - medium
+     - The interface document states the window (ten fabric edges) and its
+       cause. The rule's cases end outside it, and one case inside it
+       accepts either outcome.
+     - +test=core_reset
+   * - 3
+     - A fresh synthesis of the patched RTL can map the lane multipliers
+       differently from the 1.0 netlist, and the equivalence check then
+       has undecided points.
+     - medium
+     - The equivalence check's reference is the synthesized netlist of
+       release 1.0 with the ECO's edits, made by the same script as the
+       ECO (``make eco-synth``).
+     - the sign-off command's equiv and rtl checks (r21)
+   * - 4
+     - The routed database has a filler in every gap, so a new cell cannot
+       be placed without moving a 1.0 cell unless filler is removed first.
+     - medium
+     - The ECO places each new gate in the nearest run of fillers, in
+       their place, and fills again what is left.
+     - the frozen check, with cells_moved 0 (r21)
+   * - 5
+     - Two whole sign-off runs and a release run do not fit twice in one
+       session.
+     - low
+     - ``make signoff`` signs off the ECO configuration, and its figures
+       are recorded in a committed run before the release run.
+     - runs r22 to r24
+   * - 6
+     - CI time cannot drop while the testbench is frozen.
+     - low
+     - The testbench changes of release 1.1 other than the clear runs stay
+       in ``tb/``, and the ECO's test patch applies on top of them.
+     - CI time in the README (r19)

@@ -483,6 +483,368 @@ The memories have a typical view only, which serves all three corners.
 Registers on port paths must lie within 30 ps of the mean arrival of their
 clock.
 
+Skew figures
+^^^^^^^^^^^^
+
+Two skew figures are reported for the same tree, and they count different
+things. On the routed layout of commit 06206e7 (runs r17 and r18) the
+sign-off command gives 26.8 ps and the flow's timing report 181.9 ps.
+
+The sign-off command's clock skew is the spread of the clock latency over
+the 12,518 flip-flops of core_clk at SS in the functional mode. Each latency
+is taken midway between the early and the late arrival, so the derates drop
+out, and the memories and the clock gates are left out, as for the port
+budgets. No path, uncertainty or CRPR enters it. It is the figure that
+compares with the tree's target of 30 ps. The sign-off command reports it
+and sets no limit on it. Its bound is on the port registers' distance from
+the mean arrival instead, at most 47.05 ps on core_clk (5% of the period),
+where the layout has 9.7 ps.
+
+The flow's figure is the line ``setup skew between launch and capture,
+gates included`` in ``build/flow/STAGE.timing.txt``. It is the timer's
+``report_clock_skew`` with the three corners loaded, which takes every pair
+of launching and capturing registers that a timed path joins, the enables
+of the clock gates and the inputs of the memories included. For each pair
+it takes the late arrival at the launching clock pin less the early arrival
+at the capturing one, both with the 5% derates, adds the setup uncertainty
+and takes off CRPR. The largest over all pairs and corners is reported, and
+it lies at SS:
+
+.. list-table:: Setup skew of the flow's report, SS
+   :header-rows: 1
+
+   * - Term
+     - Pin
+     - ps
+   * - launch latency, late
+     - ``u_inverse.write_enable_q/CLK``
+     - 237.4
+   * - capture latency, early
+     - ``cg_inverse.icg/CLK``
+     - −72.6
+   * - setup uncertainty
+     -
+     - 28.0
+   * - CRPR
+     -
+     - −10.8
+   * - setup skew
+     -
+     - 181.9
+
+At hold the same pair gives 117.3 ps, the early launch latency less the
+late capture latency, with the hold uncertainty of 8 ps taken off and CRPR
+added. The 188.6 ps of the clock tree stage is the same pair on the
+placement estimates. Registers here are named without the suffix that
+synthesis adds.
+
+A unit clock gate takes its clock a few buffers from the port (three for
+cg_inverse and cg_sequencer), ahead of its unit's whole tree, while a
+flip-flop lies at the end of that tree. The latency of each kind of clock
+pin of core_clk at SS:
+
+.. list-table:: core_clk latency at SS
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - Early (ps)
+     - Late (ps)
+   * - unit gates
+     - 11
+     - 71.5 to 128.2
+     - 83.9 to 151.4
+   * - gates inferred by synthesis
+     - 1,599
+     - 134.8 to 193.2
+     - 158.0 to 231.6
+   * - flip-flops behind a unit and an inferred gate
+     - 8,894
+     - 178.8 to 203.5
+     - 211.8 to 241.5
+   * - flip-flops behind a unit gate alone
+     - 2,058
+     - 178.7 to 199.6
+     - 213.3 to 237.4
+   * - flip-flops behind an inferred gate alone
+     - 1,516
+     - 180.9 to 205.7
+     - 212.8 to 242.2
+   * - ungated flip-flops
+     - 50
+     - 183.1 to 202.8
+     - 217.2 to 234.5
+   * - memories
+     - 16
+     - 196.8 to 218.2
+     - 231.4 to 256.9
+
+The pairs that make the 180 ps are flip-flops at the end of the tree that
+drive the enable of a unit gate. Of the 270 pairs that end at a unit gate,
+the 20 largest lie between 177.4 and 181.9 ps, and all end at cg_inverse or
+cg_sequencer. ``u_inverse.write_enable_q`` drives cg_inverse. The inverse
+sequencer's ``issue_q``, ``count_q``, ``fetch_q``, ``data_tag_q``,
+``done_q``, ``active_q`` and ``phase_q``, the estimate writer's
+``header_valid_q``, and the reset control's ``core_reset_q`` and
+synchronizer drive cg_sequencer.
+
+The clock paths of the largest pair, with the early and late arrival at
+each output in ps:
+
+::
+
+   cg_inverse.icg/CLK
+     core_clk > clkbuf_0_core_clk 21.3/24.8 > clkbuf_1_0__f_core_clk 46.8/54.2
+     > clkbuf_leaf_0_core_clk 70.2/81.1 > CLK 72.6/84.1
+
+   u_inverse.write_enable_q/CLK
+     core_clk > clkbuf_0_core_clk > clkbuf_1_0__f_core_clk > clkbuf_leaf_0_core_clk
+     > cg_inverse.icg 89.0/103.3 > clkbuf_0__013631_ 110.2/128.0
+     > clkbuf_3_3__f__013631_ 141.7/164.8 > clkbuf_leaf_27__013631_ 169.7/200.9
+     > clkbuf_leaf_56__013631_ 197.6/236.1 > CLK 198.6/237.4
+
+The memories take no part in it. Each memory's clock buffer shares the
+input of an ungated leaf buffer and drives the memory's clock pins, which
+puts the memories among the latest pins of the tree (up to 256.9 ps late).
+A memory's read data is therefore launched late and its inputs are
+captured late. The largest skew of each kind of pair:
+
+.. list-table:: Largest skew by kind of pair
+   :header-rows: 1
+
+   * - Launch to capture
+     - Pairs
+     - Setup skew at SS (ps)
+     - Pair
+     - Hold skew at FF (ps)
+   * - flip-flop to unit gate
+     - 270
+     - 181.9
+     - ``u_inverse.write_enable_q`` to cg_inverse
+     - +20.6
+   * - flip-flop to inferred gate
+     - 17,544
+     - 111.2
+     - ``u_writer.header_valid_q`` to ``clockgate$_167``
+     - −36.0
+   * - memory to flip-flop
+     - 928
+     - 91.2
+     - coefficient_ram to ``coefficient_ram.read_data_q[36]``
+     - −19.6
+   * - flip-flop to flip-flop
+     - 258,807
+     - 76.8
+     - ``lane[1].u_lane.product_rr_q[0]`` to the scan input of
+       ``u_sequencer.u_contexts.floor_q[3]``
+     - −38.0
+   * - flip-flop to memory
+     - 1,046
+     - 49.9
+     - ``estimate_ram0.write_data_q[30]`` to estimate_ram0
+     - −45.1
+
+The hold skew is the timer's, the early launch latency less the late
+capture latency, less the hold uncertainty and plus CRPR, so a negative one
+costs hold slack. The hold column gives the most negative pair of each
+kind.
+
+The 180 ps does not reach the paths that limit the layout. The enables of
+the unit gates have at least 98.8 ps of setup slack at SS (cg_writer) and
+those of the inferred gates 35.2 ps (``clockgate$_823``). At hold the skew
+of the unit gates' pairs helps them, and their enables keep at least
+102.1 ps of hold slack at FF. The ten worst setup paths at SS run between
+flip-flops, and so do nine of the ten worst hold paths at FF, the other one
+starting at an input port. On every path between flip-flops the clock costs
+slack. Skew here is the launch latency less the capture latency, with CRPR
+taken off at setup and added at hold, and without the uncertainty. Midway is
+the difference of the two latencies taken midway between early and late.
+
+.. list-table:: Ten worst setup paths, functional mode, SS
+   :header-rows: 1
+
+   * - Slack (ps)
+     - From
+     - To
+     - Launch, capture, CRPR (ps)
+     - Skew (ps)
+     - Midway (ps)
+   * - 10.6
+     - ``lane[1].u_lane.b_imag_q[1]``
+     - ``lane[1].u_lane.product_ii_q[25]``
+     - 237.6, 198.9, 22.3
+     - 16.4
+     - −0.2
+   * - 11.0
+     - ``u_inverse.convert_row_delay_q[8]``
+     - ``u_inverse.write_data_q[60]``
+     - 231.6, 198.2, 17.8
+     - 15.6
+     - −4.8
+   * - 12.0
+     - ``lane[0].u_lane.b_real_q[2]``
+     - ``lane[0].u_lane.product_rr_q[22]``
+     - 230.8, 189.6, 21.3
+     - 20.0
+     - +4.6
+   * - 12.5
+     - ``lane[0].u_lane.product_conjugate_q``
+     - ``lane[0].u_lane.term_real_q[31]``
+     - 224.7, 189.4, 21.3
+     - 14.0
+     - +0.2
+   * - 12.6
+     - ``u_inverse.convert_row_delay_q[8]``
+     - ``u_inverse.write_data_q[56]``
+     - 231.6, 195.8, 17.8
+     - 18.1
+     - −1.6
+   * - 12.9
+     - ``lane[0].u_lane.b_imag_q[1]``
+     - ``lane[0].u_lane.product_ri_q[21]``
+     - 227.4, 190.3, 21.3
+     - 15.8
+     - +0.8
+   * - 13.9
+     - ``u_inverse.u_fma.f2_shift_q[5]``
+     - ``u_inverse.u_fma.f3_low_carry_q``
+     - 223.9, 182.1, 29.6
+     - 12.1
+     - +7.2
+   * - 14.0
+     - ``lane[1].u_lane.a_imag_q[1]``
+     - ``lane[1].u_lane.product_ir_q[22]``
+     - 231.8, 198.2, 22.3
+     - 11.3
+     - −4.2
+   * - 15.1
+     - ``lane[1].u_lane.b_imag_q[1]``
+     - ``lane[1].u_lane.product_ii_q[28]``
+     - 237.6, 201.3, 22.3
+     - 14.0
+     - −3.6
+   * - 15.4
+     - ``lane[0].u_lane.b_real_q[2]``
+     - ``lane[0].u_lane.product_rr_q[31]``
+     - 230.8, 187.5, 21.3
+     - 22.0
+     - +7.5
+
+At setup a positive skew costs slack, and these paths lose 11.3 to 22.0 ps
+to it. The midway latencies differ by −4.8 to +7.5 ps only, so the tree
+itself is close to balanced here. The rest is the derate on the part of the
+two clock paths that they do not share.
+
+.. list-table:: Ten worst hold paths, functional mode, FF
+   :header-rows: 1
+
+   * - Slack (ps)
+     - From
+     - To
+     - Launch, capture, CRPR (ps)
+     - Skew (ps)
+     - Midway (ps)
+   * - 6.1
+     - ``u_ranker.sorter[3].u_sorter.beam_q[1][0]``
+     - ``u_ranker.sorter[3].u_sorter.total_q[1][19]``, scan input
+     - 119.9, 146.6, 14.4
+     - −12.3
+     - −3.5
+   * - 6.9
+     - ``u_ranker.sorter[1].u_sorter.total_q[0][0]``
+     - ``u_ranker.next_n_q[1]``, scan input
+     - 120.7, 146.8, 14.4
+     - −11.7
+     - −3.3
+   * - 7.0
+     - ``u_ranker.sorter[4].u_sorter.beam_q[3][0]``
+     - ``u_ranker.sorter[4].u_sorter.total_q[3][19]``, scan input
+     - 119.4, 146.8, 14.4
+     - −13.0
+     - −4.2
+   * - 7.0
+     - ``u_inverse.u_fma.f1_row_first_q[4]``
+     - ``u_inverse.u_fma.f1_row_second_q[4]``, scan input
+     - 120.5, 145.6, 17.7
+     - −7.4
+     - −3.3
+   * - 7.2
+     - ``u_inverse.u_fma.f1_row_third_q[72]``
+     - ``u_inverse.u_fma.f1_addend_q[71]``, scan input
+     - 123.2, 146.9, 13.6
+     - −10.1
+     - −1.7
+   * - 7.6
+     - ``u_ranker.sorter[3].u_sorter.total_q[2][0]``
+     - ``u_ranker.sorter[3].u_sorter.total_q[2][1]``, scan input
+     - 120.2, 144.7, 14.4
+     - −10.1
+     - −1.6
+   * - 7.7
+     - ``u_inverse.u_fma.f1_row_first_q[6]``
+     - ``u_inverse.u_fma.f1_row_second_q[6]``, scan input
+     - 120.5, 145.6, 17.7
+     - −7.4
+     - −3.3
+   * - 7.8
+     - port ``ahb_hwdata[23]``
+     - ``u_registers.hrdata_q[23]``
+     - port, 48.7, none
+     -
+     -
+   * - 8.1
+     - ``u_ranker.sorter[7].u_sorter.total_q[3][7]``
+     - ``u_ranker.sorter[7].u_sorter.total_q[3][8]``, scan input
+     - 121.9, 146.9, 14.4
+     - −10.6
+     - −1.7
+   * - 8.2
+     - ``u_inverse.row_low_q[2]``
+     - ``u_inverse.write_data_q[36]``, scan input
+     - 120.0, 144.4, 13.5
+     - −10.9
+     - −3.6
+
+At hold a negative skew costs slack, and the nine paths between flip-flops
+lose 7.4 to 13.0 ps to it. Here too the midway latencies differ by only
+1.6 to 4.2 ps, and the derates make the rest.
+
+``make clock-skew-pairs`` writes these figures. It runs
+``scripts/clock_skew_pairs.tcl`` at SS, TT and FF, each corner in a router
+session of its own, and writes ``build/reports/clock_skew_pairs_CORNER.txt``.
+``REPORT_ROUTED`` points it at another routed database, as in
+``make clock-skew-pairs REPORT_ROUTED=other/build/flow/detail_route.odb``.
+It extracts the routed parasitics with the flow's rules, so its slacks are
+those of the flow's timing report (setup +10.6 ps at SS, hold +6.1 ps at
+FF) and not those of the sign-off command's own extraction (+18.7 ps and
++5.8 ps).
+Its spread of the flip-flops' midway latency at SS is 26.7 ps. Each line of
+the report begins with its kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Contents
+   * - ``sinks``
+     - the spread and mean of the flip-flops' midway latency, for each clock
+   * - ``timer``
+     - the timer's own setup and hold skew, with its terms
+   * - ``pins``
+     - the early and late latency of each kind of clock pin
+   * - ``ends``
+     - the worst setup and hold slack at each kind of capture
+   * - ``kind``, ``worst``
+     - the pairs of each kind, with the largest setup skew and the most
+       negative hold skew
+   * - ``pair``
+     - the 20 largest setup skews of each clock
+   * - ``clockpath``
+     - the clock path of every pin named above
+   * - ``path``
+     - the ten worst setup and hold paths, with their latencies, CRPR,
+       skew and midway difference
+
 Routing
 -------
 
@@ -681,6 +1043,76 @@ built and a Liberty view for each corner. Each Liberty view is written in a
 router session with only its own corner loaded
 (``make handoff-liberty CORNER=ss``, ``tt`` or ``ff``), since with several
 corners loaded the fast view would take the slow corner's delays.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 changes the register unit by an ECO on the routed layout of
+release 1.0, so that everything the change leaves alone keeps its sign-off.
+The stages of release 1.0 and their scripts are unchanged, and ``make eco``
+first brings the 1.0 layout up to date, which rebuilds it byte for byte
+(synthesized netlist, every stage's DEF and the GDS, run r21). It then runs
+``flow/eco.tcl`` on ``build/flow/detail_route.odb`` and writes the ECO's
+database, DEF, netlist and timing report as ``build/eco/flow/detail_route.*``
+and its GDS as ``build/eco/flow/final.gds``. The hand-off, the sign-off and
+the project's checks read that folder unless you give ``LAYOUT=1.0``.
+
+The script works in these steps:
+
+#. It reads the routed database with the three corners and the built
+   constraints, and starts incremental global routing.
+#. It finds the registers ``u_registers.clear_pending_q`` and
+   ``u_registers.u_core.captured_q`` by name, and the two nets that the
+   change needs from named registers: the fabric domain's core-running
+   signal (the single load of the core reset synchronizer's output, which
+   must be the scan_mode select) and the true output of
+   ``u_registers.u_core.config_valid_q`` (the single inverter on its QN).
+   It stops if any of them is missing or differs.
+#. It puts an AND2x2_ASAP7_75t_R in front of each register's D pin
+   (``eco_clear_pending_gate`` and ``eco_captured_gate``, in
+   ``flow/eco_edits.tcl``).
+#. It places each gate in the run of abutting fillers nearest to the
+   register that it feeds, in place of those fillers. The routed database
+   has a filler in every gap, so this is the only free room, and no placed
+   cell moves. A run wider than the gate is filled again after it.
+#. It destroys the wires of the six nets whose pins changed, ends
+   incremental global routing and runs detailed routing, which routes those
+   nets and leaves every other wire as it was.
+#. It writes the database, the DEF and the netlist, then extracts the
+   parasitics and reports the timing at SS, TT and FF.
+
+The die has no spare cells, so the change is not metal-only. Each gate
+stands where three fillers (six sites) stood, next to its register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Place (µm)
+     - Register
+     - Fillers taken
+   * - ``eco_clear_pending_gate``
+     - (50.544, 9.180) R0
+     - ``u_registers.clear_pending_q``
+     - FILLER_26_896, FILLER_26_898, FILLER_26_900
+   * - ``eco_captured_gate``
+     - (49.518, 22.680) R0
+     - ``u_registers.u_core.captured_q``
+     - FILLER_76_877, FILLER_76_879, FILLER_76_881
+
+The ECO stage takes under a minute with four threads and leaves no router
+marker. Compared net by net with the 1.0 DEF, only the six nets differ
+(``_016806_``, ``_018055_``, ``_026953_``, ``_032937_`` and the two gate
+outputs), and the clock tree, the scan chains, the slices and the power
+grid are as they were. The flow's timing report is the same as that of the
+1.0 layout to the tenth of a picosecond (setup +10.6 ps at SS, hold +6.1 ps
+at FF), and ``make clock-skew-pairs`` gives the same skew figures.
+
+``make eco-synth`` applies the same edits, from the same file, to the
+synthesized netlist of release 1.0 (``flow/eco_netlist.tcl``). That netlist
+is the reference of the sign-off command's equivalence check, so the check
+compares two netlists that share the 1.0 mapping outside the change, while
+its RTL check compares the ECO's netlist with the patched RTL.
 
 Slice script hand-off
 ---------------------

@@ -8,6 +8,11 @@ edge. The AHB-Lite register port, both clocks, both resets and the scan
 ports are on the south edge, and the supply pins are M9 straps across the
 whole block. The block was signed off by run r12 on the routed layout of
 commit e33b289, and every layout figure in this guide is of that layout.
+Release 1.1 hands off the same layout with one ECO in the register unit:
+two gates in place of six fillers and six nets rerouted (floorplan
+document, ECO of release 1.1). Its pins, outline, clock tree, placement and
+power grid are those of release 1.0, so every figure here holds for it
+too, and its views are in ``views/1.1``.
 
 Instances and rate
 ------------------
@@ -436,9 +441,13 @@ chain of the routed netlist, and it found no wrong bit at commit e33b289.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into
-``build/handoff``. The committed LEF and Liberty views come from this
-target.
+``make handoff`` writes the views of the routed block of release 1.1 into
+``build/eco/handoff``, and ``make handoff LAYOUT=1.0`` those of release 1.0
+into ``build/handoff``. The committed LEF and Liberty views come from this
+target, release 1.1's in ``views/1.1`` and release 1.0's in ``views/``. The
+LEF views of the two releases are equal. In the Liberty views the ECO moves
+the fabric_clk minimum period at SS from 711.4 to 720.1 ps and other values
+by 0.15 ps at most (run r21).
 
 .. list-table::
    :header-rows: 1

@@ -114,7 +114,14 @@ wrong order would show as a wrong answer in the run named.
      - workload
    * - estimate memories
      - a row write and a read of one half in one cycle
-     - never, because of the rule above
+     - never, because of the rule above, so the wrapper's rule that the
+       write wins cannot be reached from the ports. A half's last filter
+       read comes one cycle after its release, the next header is taken
+       three cycles later at the earliest, and four row beats pass before
+       the first write, so a read and a write of one half lie at least
+       about eight cycles apart. The four-state runs check every cycle and
+       print the closest pair (10 to 96 cycles apart over the twelve runs);
+       the check fires on a forced read beside a write (run r19)
      - every run
    * - power memories' read port
      - the read-modify-write of a packet's rows and the ranker's 64 reads
@@ -243,6 +250,13 @@ north port, and a write from the edge that ends its data phase.
      - the transfer completes as usual, and a configuration written during
        the reset reaches the core after it (see Core reset alone)
      - core_reset
+   * - CONTROL.clear_errors written before or during a core reset, or
+       carried by a configuration transfer that the reset holds up
+     - the clear is dropped, and the sticky bits keep every event raised
+       after the release; a write that ends at one of the first ten fabric
+       edges after core_rst_n rises may be dropped or applied, and one that
+       ends later is applied (see Core reset alone)
+     - core_reset
    * - a fabric reset while a configuration is on its way to the core
      - the core may still take the configuration on its way, and then
        takes the defaults, which apply from the next header after they
@@ -272,6 +286,22 @@ config_busy, from about two fabric cycles after core_rst_n falls until the
 first status transfer after release. config_busy stays 1 until the core has
 taken the configuration again, and a configuration written during the reset
 is the one that the core takes after it.
+
+After release the sticky bits hold the events raised since the reset
+ended, until a CONTROL write that ends after the release clears them. A
+clear written before or during the reset is dropped, wherever it is at the
+reset: waiting in the fabric registers, held in a configuration transfer
+whose request stays up through the reset, or taken by the core in the cycle
+that the reset cuts short. A clear that ends at one of the first ten fabric
+edges after core_rst_n rises may be dropped or applied, and from the
+eleventh edge on it is applied. The window comes from the core's end of the
+configuration link, which stays in reset until the 19th core edge after the
+release (two synchronizer edges, one to the core reset and a guard of 16
+cycles), and from the two flip-flops that bring that reset back into the
+fabric domain. Over 1,920 releases at random phases of both clocks, a clear
+ending at edge 8 or earlier was always dropped, one ending at edge 9 or 10
+went either way, and one ending at edge 11 or later was always applied
+(run r20).
 
 After release the core takes the configuration again before it accepts
 the first estimate beat. Each input then drops beats until its next

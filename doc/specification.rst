@@ -670,7 +670,11 @@ it lasts, sample_tready, estimate_tready, layer_tvalid and layer_tlast
 are 0. After it,
 each input drops beats up to its next packet start, and pairing resumes
 by PRB number. The registers keep their values, and the core takes the
-configuration again before it accepts the first estimate beat. The core
+configuration again before it accepts the first estimate beat. The sticky
+bits then hold the events raised since the reset ended, until a CONTROL
+write that ends after the release clears them, so a clear written before or
+during the reset is dropped. A clear that ends at one of the first ten
+fabric_clk edges after core_rst_n rises may be dropped or applied. The core
 reset also reaches fabric_clk through a synchronizer, which holds the
 mirrored status at its reset values until the first status transfer
 after release.

@@ -1,10 +1,10 @@
 # Hand-off views of the routed block
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 CORNER ?= ss
-ROUTED := $(FLOW_DIR)/detail_route.odb
+ROUTED := $(ROUTED_DIR)/detail_route.odb
 HANDOFF_COMMON := flow/handoff_common.tcl $(FLOW_COMMON)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
@@ -19,7 +19,7 @@ define handoff_view
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff $(2)"
 	@start=$$(date +%s); \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLOW=$(FLOW_DIR) $(3) $(ROUTER) flow/handoff_$(1).tcl \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLOW=$(ROUTED_DIR) $(3) $(ROUTER) flow/handoff_$(1).tcl \
 	    > $(HANDOFF_DIR)/$(2).log 2>&1 \
 	    || { grep -E "ERROR|Error" $(HANDOFF_DIR)/$(2).log | tail -20; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/$(2).time
@@ -42,10 +42,10 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(ROUTED) flow/ha
 # Each corner's view is written in a session of its own, since with several corners loaded the fast
 # view takes the slow delays.
 $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func.sdc $(ROUTED) flow/handoff_liberty.tcl \
-    $(HANDOFF_COMMON)
+    flow/corner_session.tcl $(HANDOFF_COMMON)
 	$(call handoff_view,liberty,liberty_$*,HANDOFF_CORNER=$*)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(ROUTED_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -62,7 +62,6 @@ handoff: handoff-netlist handoff-gds handoff-lef handoff-spef handoff-sdc $(HAND
 # Committed views
 # The LEF and the Liberty views are committed in views/ as they were built, header and all, so
 # that the sign-off command can compare them with a fresh build.
-VIEWS_DIR := views
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY)
 
 views: $(HANDOFF_VIEWS)
@@ -74,8 +73,8 @@ views: $(HANDOFF_VIEWS)
 # Each view is read by the tool that consumes it. The netlist's functional run comes first, since
 # the Liberty read-back compares its port timing with that run's port slack.
 READBACK_DIR := $(HANDOFF_DIR)/readback
-READBACK_DEF ?= $(FLOW_DIR)/detail_route.def
-READBACK_TIMING ?= $(FLOW_DIR)/detail_route.timing.txt
+READBACK_DEF ?= $(ROUTED_DIR)/detail_route.def
+READBACK_TIMING ?= $(ROUTED_DIR)/detail_route.timing.txt
 READBACK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 READBACK_LIBERTY ?= $(HANDOFF_DIR)/$(TOP)_ss.lib
 READBACK_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v

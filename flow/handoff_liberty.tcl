@@ -1,24 +1,13 @@
 # Timing view of one corner for hand-off
 
 source flow/common.tcl
+source flow/corner_session.tcl
 source flow/handoff_common.tcl
 set corner $env(HANDOFF_CORNER)
-set tags {ss SS tt TT ff FF}
-if {![dict exists $tags $corner]} { fail "corner $corner is none of [dict keys $tags]" }
-set tag [dict get $tags $corner]
+set tag [corner_tag $corner]
 
-# Load this corner's libraries alone, because with several corners in one session the view takes
-# the slow clock-to-output.
-foreach vt {LVT SLVT RVT} {
-    read_liberty $cell_libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty $cell_libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $cell_libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $cell_libraries/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $cell_libraries/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-}
-foreach master $memory_masters {
-    read_liberty $cell_libraries/$master.lib
-}
+# this corner alone
+read_corner_libraries $tag
 read_db $stage_folder/detail_route.odb
 
 # read the functional constraints without the port drivers

@@ -1,7 +1,7 @@
 # Layout checks of the routed block
 
-CHECK_DIR := $(BUILD)/checks
-CHECK_ROUTED ?= $(FLOW_DIR)/detail_route.def
+CHECK_DIR := $(LAYOUT_DIR)/checks
+CHECK_ROUTED ?= $(ROUTED_DIR)/detail_route.def
 CHECK_SITES ?= $(FLOW_DIR)/slices.def
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 
@@ -21,16 +21,16 @@ define run_check
 	    echo "check $(1) failed, log in $(CHECK_DIR)/$(1).log"; exit 1; fi
 endef
 
-check-slices: $(FLOW_DIR)/slices.odb $(FLOW_DIR)/detail_route.odb $(SLICE_TABLE)
+check-slices: $(FLOW_DIR)/slices.odb $(ROUTED_DIR)/detail_route.odb $(SLICE_TABLE)
 	$(call run_check,slices)
 
-check-vt: $(FLOW_DIR)/detail_route.odb
+check-vt: $(ROUTED_DIR)/detail_route.odb
 	$(call run_check,vt)
 
-check-outline: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/detail_route.odb
+check-outline: $(FLOW_DIR)/floorplan.odb $(ROUTED_DIR)/detail_route.odb
 	$(call run_check,outline)
 
-check-clock-gating: $(FLOW_DIR)/detail_route.odb
+check-clock-gating: $(ROUTED_DIR)/detail_route.odb
 	$(call run_check,clock_gating)
 
 checks: check-slices check-vt check-outline check-clock-gating

@@ -1,14 +1,13 @@
 # Clock arrival at the port registers
 
 source flow/common.tcl
+source flow/corner_session.tcl
 
 # take the inputs from the environment
 set routed [expr {[info exists env(PORT_CLOCKS_ROUTED)] ? $env(PORT_CLOCKS_ROUTED) : "$stage_folder/detail_route.odb"}]
 set corner [expr {[info exists env(PORT_CLOCKS_CORNER)] ? $env(PORT_CLOCKS_CORNER) : "tt"}]
 set report_file [expr {[info exists env(PORT_CLOCKS_REPORT)] ? $env(PORT_CLOCKS_REPORT) : "build/reports/port_clocks_$corner.txt"}]
-set tags {ss SS tt TT ff FF}
-if {![dict exists $tags $corner]} { fail "corner $corner is none of [dict keys $tags]" }
-set tag [dict get $tags $corner]
+set tag [corner_tag $corner]
 foreach file [list $routed $constraints] {
     if {![file readable $file]} { fail "no $file" }
 }
@@ -26,34 +25,9 @@ set groups {
     ahb_outputs  fabric_clk out {ahb_hreadyout ahb_hresp ahb_hrdata[*]}
 }
 
-# Load this corner's libraries alone, because with several corners in one session the arrivals of
-# one corner take another's delays.
-foreach vt {LVT SLVT RVT} {
-    read_liberty $cell_libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty $cell_libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $cell_libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $cell_libraries/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $cell_libraries/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-}
-foreach master $memory_masters {
-    read_liberty $cell_libraries/$master.lib
-}
-read_db $routed
+# this corner alone, on its routed parasitics and the constraints of the built tree
+open_routed_corner $routed $tag [file rootname $report_file].spef
 puts "port_clocks: corner $tag, routed layout $routed"
-
-# extract the routed parasitics and pass them to the timer
-set spef [file rootname $report_file].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-file delete $spef
-
-# read the constraints on the built tree
-set ::clock_tree_built 1
-with_output_to_variable messages { read_sdc $constraints }
-puts -nonewline $messages
-if {[regexp {WARNING STA-} $messages]} { fail "$constraints: a constraint matches nothing or does nothing" }
-set_propagated_clock [all_clocks]
 
 # Take each latency midway between the early and the late arrival of the rising edge, as the mean
 # arrival of the port budgets does.

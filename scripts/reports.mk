@@ -1,16 +1,16 @@
 # Reports on the routed block
 
-REPORT_DIR := $(BUILD)/reports
+REPORT_DIR := $(LAYOUT_DIR)/reports
 REPORT_CORNERS := ss tt ff
-REPORT_ROUTED ?= $(FLOW_DIR)/detail_route.odb
+REPORT_ROUTED ?= $(ROUTED_DIR)/detail_route.odb
 PORT_CLOCK_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/port_clocks_$(corner).txt)
 
 .PHONY: port-clocks
 
 # Each corner runs in a router session of its own, since with several corners loaded the arrivals
 # mix corners. The report is written only when every group was found.
-$(PORT_CLOCK_REPORTS): $(REPORT_DIR)/port_clocks_%.txt: $(REPORT_ROUTED) scripts/port_clocks.tcl constraints/func.sdc \
-    $(FLOW_COMMON)
+$(PORT_CLOCK_REPORTS): $(REPORT_DIR)/port_clocks_%.txt: $(REPORT_ROUTED) scripts/port_clocks.tcl \
+    flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
 	@mkdir -p $(REPORT_DIR)
 	@echo "report port-clocks $*"
 	@PORT_CLOCKS_CORNER=$* PORT_CLOCKS_ROUTED=$(REPORT_ROUTED) PORT_CLOCKS_REPORT=$@ \
@@ -57,3 +57,23 @@ export PORT_CLOCKS_TABLE
 
 port-clocks: $(PORT_CLOCK_REPORTS)
 	@awk "$$PORT_CLOCKS_TABLE" $^
+
+# Clock skew between launch and capture registers, in a router session for each corner like the port
+# registers. The report is written only when every part was found.
+CLOCK_SKEW_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_skew_pairs_$(corner).txt)
+
+.PHONY: clock-skew-pairs
+
+$(CLOCK_SKEW_REPORTS): $(REPORT_DIR)/clock_skew_pairs_%.txt: $(REPORT_ROUTED) scripts/clock_skew_pairs.tcl \
+    flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
+	@mkdir -p $(REPORT_DIR)
+	@echo "report clock-skew-pairs $*"
+	@CLOCK_SKEW_CORNER=$* CLOCK_SKEW_ROUTED=$(REPORT_ROUTED) CLOCK_SKEW_REPORT=$@ \
+	    $(ROUTER) scripts/clock_skew_pairs.tcl > $(REPORT_DIR)/clock_skew_pairs_$*.log 2>&1; \
+	status=$$?; \
+	grep "^clock_skew_pairs: " $(REPORT_DIR)/clock_skew_pairs_$*.log; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/clock_skew_pairs_$*.log | tail -5; \
+	    echo "clock-skew-pairs $* failed, log in $(REPORT_DIR)/clock_skew_pairs_$*.log"; rm -f $@; exit 1; fi
+
+clock-skew-pairs: $(CLOCK_SKEW_REPORTS)
+	@grep -H -E "^path (setup|hold) +1 " $^

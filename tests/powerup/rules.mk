@@ -1,6 +1,6 @@
 # Power-up from unknown registers, on the RTL and on the routed netlist
 
-POWERUP_DIR := $(BUILD)/powerup
+POWERUP_DIR := $(LAYOUT_DIR)/powerup
 POWERUP_RUNS ?= rtl netlist
 POWERUP_NETLIST ?= $(SCAN_NETLIST)
 # +keep_going checks to the end and names the first fault of every port.
@@ -13,7 +13,7 @@ define powerup_runs
 	@failed=""; \
 	for design in $(POWERUP_RUNS); do \
 	  if [ $$design = rtl ]; then simulator="$(SIMULATOR_POWERUP)"; else simulator="$(SIMULATOR_POWERUP_GATES)"; fi; \
-	  POWERUP_SIMULATOR="$$simulator" POWERUP_RTL="$(RTL)" POWERUP_NETLIST=$(POWERUP_NETLIST) \
+	  POWERUP_SIMULATOR="$$simulator" POWERUP_RTL="$(LAYOUT_RTL)" POWERUP_NETLIST=$(POWERUP_NETLIST) \
 	  POWERUP_PLUSARGS="$(POWERUP_PLUSARGS)" CELL_MODELS=$(CELL_MODELS) \
 	      tests/powerup/run_powerup.sh $(POWERUP_DIR) $$design || failed="$$failed $$design"; \
 	done; \
@@ -21,7 +21,7 @@ define powerup_runs
 	echo "powerup: pass"
 endef
 
-powerup: $(RTL) $(if $(filter netlist,$(POWERUP_RUNS)),$(POWERUP_NETLIST))
+powerup: $(LAYOUT_DESIGN) $(if $(filter netlist,$(POWERUP_RUNS)),$(POWERUP_NETLIST))
 	$(powerup_runs)
 
 # the runs alone, on the RTL and netlist that are there, with nothing remade

@@ -1,8 +1,8 @@
 # Scan shift of the routed netlist
 
-SCAN_NETLIST ?= $(BUILD)/handoff/$(TOP).v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/handoff/$(TOP).v
 SCAN_CHAIN_LIST ?= $(FLOW_DIR)/scan_chains.txt
-SCAN_SHIFT_DIR := $(BUILD)/scan-shift
+SCAN_SHIFT_DIR := $(LAYOUT_DIR)/scan-shift
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 SCAN_SHIFT_RUN = SCAN_SIMULATOR="$(SIMULATOR_SCAN)" CELL_MODELS=$(CELL_MODELS) \

@@ -1,0 +1,47 @@
+# One corner in a session of its own
+
+# the library tag of a corner: ss, tt or ff
+proc corner_tag {corner} {
+    set tags {ss SS tt TT ff FF}
+    if {![dict exists $tags $corner]} { fail "corner $corner is none of [dict keys $tags]" }
+    return [dict get $tags $corner]
+}
+
+# Load one corner's libraries alone. With several corners in one session the timer mixes them: the
+# arrivals of one corner take another's delays, and a timing view takes the slow clock-to-output.
+proc read_corner_libraries {tag} {
+    global cell_libraries memory_masters
+    foreach vt {LVT SLVT RVT} {
+        read_liberty $cell_libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty $cell_libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty $cell_libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty $cell_libraries/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty $cell_libraries/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    foreach master $memory_masters {
+        read_liberty $cell_libraries/$master.lib
+    }
+}
+
+# extract the routed parasitics and pass them to the timer through a scratch SPEF
+proc read_routed_parasitics {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+
+# Open a routed database at one corner, with the parasitics extracted from it and the constraints
+# read on the built trees.
+proc open_routed_corner {routed tag spef} {
+    global constraints
+    read_corner_libraries $tag
+    read_db $routed
+    read_routed_parasitics $spef
+    set ::clock_tree_built 1
+    with_output_to_variable messages { read_sdc $constraints }
+    puts -nonewline $messages
+    if {[regexp {WARNING STA-} $messages]} { fail "$constraints: a constraint matches nothing or does nothing" }
+    set_propagated_clock [all_clocks]
+}

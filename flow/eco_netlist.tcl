@@ -1,0 +1,10 @@
+# ECO reference netlist: the synthesized netlist of release 1.0 with the ECO's change
+
+source flow/common.tcl
+source flow/eco_edits.tcl
+
+read_views
+read_verilog $env(ECO_SYNTH_START)
+link_design $top
+eco_clear_after_core_reset
+write_verilog $env(ECO_SYNTH_NETLIST)
