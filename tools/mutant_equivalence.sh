@@ -1,27 +1,14 @@
 #!/bin/bash
 # Equivalence proof of a mutant
 
-set -uo pipefail
+source "$(dirname "${BASH_SOURCE[0]}")/equivalence_common.sh"
 
 name=$MUTANT_NAME
+label="mutant $name"
 patch=$MUTANT_PATCH
 top=$MUTANT_TOP
 expect=$MUTANT_EXPECT
 budget=$MUTANT_BUDGET
-threads=$THREADS
-
-fail() {
-    echo "mutant $name: FAIL: $1"
-    exit 1
-}
-
-step_start=$(date +%s)
-step_done() {
-    local now
-    now=$(date +%s)
-    echo "mutant $name: $1 ($(( now - step_start )) s)"
-    step_start=$now
-}
 
 # check the inputs
 [ -n "$MUTANT_FILES" ] || fail "no RTL files given"
@@ -34,14 +21,10 @@ esac
 for file in $MUTANT_FILES $MUTANT_LIBERTY; do
     [ -f "$file" ] || fail "$file is missing"
 done
-command -v gatesyn > /dev/null || fail "gatesyn is not on PATH"
-command -v eqcheck > /dev/null || fail "eqcheck is not on PATH"
+need_tools
 
-# make the run folder on its real path
-# The check refuses a path through a symbolic link and inputs in its working folder.
-folder=$(realpath -m "$MUTANT_FOLDER")
-inputs=$folder/in
-rm -rf "$folder"
+# make the run folder
+run_folder "$MUTANT_FOLDER"
 mkdir -p "$inputs/mutant"
 echo "mutant $name: $patch in $top, expected $expect, in $folder"
 
@@ -106,70 +89,30 @@ $UNIT_SYNTHESIS --top "$top" "${parameters[@]}" "${libraries[@]}" --threads "$th
 grep -q 'PROOF-001.*proved' "$folder/synthesis.log" || fail "synthesis did not prove its own steps"
 step_done "references and netlist written"
 
-# let an x of a reference take any value where the RTL leaves one open
-golden_x() {
-    if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$1"; then
-        grep -E '^(x|undriven|full_case|parallel_case) ' "$1" | sed "s/^/mutant $name: finding: /" >&2
-        echo dont_care
-    else
-        echo free
-    fi
-}
-
-liberty=$(printf "'%s', " $MUTANT_LIBERTY)
-clock_list=$(printf "'%s', " $MUTANT_CLOCKS)
-constant_map=$(printf '%s, ' $MUTANT_CONSTANTS | sed 's/=/: /g')
+# list the Liberty files for the jobs
+liberty=$(yaml_list $MUTANT_LIBERTY)
 
 # write_job JOB GOLDEN: the golden reference against the mutant's netlist
 # The job takes no hints. With the synthesis stages as hints, the check paired the mutated register
 # by name and found no answer in 247 s for the proof outside the reset, which takes 4 s without them.
 write_job() {
-    cat > "$folder/$1.yaml" <<EOF
-input_paths:
-  - ['in/$2.v', 'in/$2.v.boxes']
-  - ['in/netlist.v', 'in/$2.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: [${liberty%, }]
-mode: replace
-golden_x: $(golden_x "$inputs/$2_findings.txt")
-coarse_cells: true
-threads: $threads
-budget_wall_s: $budget
-report_json: '$1.json'
-log_file: '$1.log'
-EOF
-    [ -n "$MUTANT_CLOCKS" ] && echo "clock: [${clock_list%, }]" >> "$folder/$1.yaml"
-    [ -n "$MUTANT_CONSTANTS" ] && echo "constants: {${constant_map%, }}" >> "$folder/$1.yaml"
+    read_findings "$inputs/$2_findings.txt" >&2
+    job_file "$folder/$1.yaml" "$2" "$golden_x" "$1.json" "$1.log"
+    [ -n "$MUTANT_CLOCKS" ] && echo "clock: [$(yaml_list $MUTANT_CLOCKS)]" >> "$folder/$1.yaml"
+    [ -n "$MUTANT_CONSTANTS" ] && echo "constants: {$(yaml_map $MUTANT_CONSTANTS)}" >> "$folder/$1.yaml"
     return 0
-}
-
-# run_job JOB: the check's exit code, with a time limit that only catches a hang
-run_job() {
-    (cd "$folder" && timeout --kill-after=30 $(( budget + 120 )) $EQUIVALENCE_COMMAND "$1.yaml" > "$1.out" 2>&1)
-    local status=$?
-    grep 'Verdict' "$folder/$1.out" | sed "s/^.*\] \[eqcheck\] /mutant $name: /"
-    return $status
-}
-
-differences() {
-    python3 -c 'import json, sys
-differences = json.load(open(sys.argv[1]))["comparison"]["differences"]
-for difference in differences:
-    print("mutant %s: differs: %s (original) and %s, in %s frames" % (sys.argv[2], difference["golden"], difference["candidate"], difference["frames"]))
-sys.exit(0 if differences else 1)' "$folder/$1.json" "$name"
 }
 
 # the netlist must be the mutant
 write_job link mutant
-run_job link
+run_check link.yaml link.out
 status=$?
 step_done "link proof of the netlist and the mutated RTL ended with exit $status"
 [ $status -eq 0 ] || fail "the netlist is not proved equal to the mutated RTL (exit $status)"
 
 # the mutant against the original
 write_job proof original
-run_job proof
+run_check proof.yaml proof.out
 status=$?
 step_done "proof against the original ended with exit $status"
 case $status in
@@ -177,14 +120,11 @@ case $status in
         [ "$expect" = equivalent ] || fail "the mutant is proved equal to the original, where a difference was expected"
         echo "mutant $name: PASS, equivalent" ;;
     1)
-        differences proof || fail "the report of the proof lists no difference"
+        differences "$folder/proof.json" original || fail "the report of the proof lists no difference"
         [ "$expect" = different ] || fail "the mutant differs from the original"
         echo "mutant $name: PASS, differs as expected" ;;
     2)
         grep 'diagnosis' "$folder/proof.out" | sed "s/^.*\] \[eqcheck\] /mutant $name: /"
         fail "no answer, with a budget of $budget s" ;;
-    3) fail "the netlist was refused" ;;
-    4) fail "the job, a library or the reference was refused" ;;
-    124|137) fail "the check hung past its budget" ;;
-    *) fail "the check could not run (exit $status)" ;;
+    *) check_failed $status ;;
 esac
