@@ -200,3 +200,43 @@ placement, without taps and memories.
      - 0
      - 56,946
      - 9,453
+   * - `r19 <r19_testbench_time_and_checks.rst>`_
+     - 6734128
+     - testbench compile time, three checks seen failing, estimate write rule
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r20 <r20_clear_meets_core_reset.rst>`_
+     - 6734128
+     - the clear rule's runs on the 1.0 and the patched RTL, the window
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r21 <r21_eco_layout.rst>`_
+     - 6734128
+     - 1.0 layout rebuilt byte-identical, the ECO stage, equiv, rtl, frozen
+     - +10.6 (flow)
+     - 0
+     - +6.1 at FF (flow)
+     - 0
+     - 0
+     - 56,948
+     - 9,453
+   * - `r22 <r22_eco_signoff_recorded.rst>`_
+     - 6734128
+     - make signoff of the ECO configuration, SIGNOFF PASS, recorded
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,948
+     - 9,453

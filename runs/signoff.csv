@@ -14,3 +14,18 @@ mmse_detector,setup_slack_ns,0.018716
 mmse_detector,synth_cells,48152
 mmse_detector,timed_endpoints,56201
 mmse_detector,wire_length_um,385563
+mmse_detector_eco,bench_prb_cycles,10022
+mmse_detector_eco,bench_prb_cycles_mixed,10022
+mmse_detector_eco,cell_area_um2,9452.99
+mmse_detector_eco,core_area_um2,25604.4
+mmse_detector_eco,die_area_um2,27035.8
+mmse_detector_eco,excepted_endpoints,498
+mmse_detector_eco,exceptions,16
+mmse_detector_eco,hold_slack_ns,0.00582
+mmse_detector_eco,max_delays_ns,0.941
+mmse_detector_eco,period_ns,0.941
+mmse_detector_eco,power_mw,68.6473
+mmse_detector_eco,setup_slack_ns,0.018716
+mmse_detector_eco,synth_cells,48154
+mmse_detector_eco,timed_endpoints,56201
+mmse_detector_eco,wire_length_um,385570
