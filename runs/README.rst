@@ -240,3 +240,23 @@ placement, without taps and memories.
      - 0
      - 56,948
      - 9,453
+   * - `r23 <r23_release_make_signoff.rst>`_
+     - b77f281
+     - make signoff of release 1.1 from a clean checkout, SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,948
+     - 9,453
+   * - `r24 <r24_release.rst>`_
+     - b77f281
+     - release run of 1.1, SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,948
+     - 9,453
