@@ -45,3 +45,28 @@ proc open_routed_corner {routed tag spef} {
     if {[regexp {WARNING STA-} $messages]} { fail "$constraints: a constraint matches nothing or does nothing" }
     set_propagated_clock [all_clocks]
 }
+
+# The inputs of a report on one corner, from the environment variables PREFIX_ROUTED,
+# PREFIX_CORNER and PREFIX_REPORT, or their defaults. Stop unless the layout and the
+# constraints can be read. Return the routed database, the corner, its tag and the report file.
+proc report_inputs {prefix default_corner report_name} {
+    global env stage_folder constraints
+    set routed [expr {[info exists env(${prefix}_ROUTED)] ? $env(${prefix}_ROUTED) : "$stage_folder/detail_route.odb"}]
+    set corner [expr {[info exists env(${prefix}_CORNER)] ? $env(${prefix}_CORNER) : $default_corner}]
+    set report_file [expr {[info exists env(${prefix}_REPORT)] ? $env(${prefix}_REPORT) : "build/reports/${report_name}_$corner.txt"}]
+    set tag [corner_tag $corner]
+    foreach file [list $routed $constraints] {
+        if {![file readable $file]} { fail "no $file" }
+    }
+    return [list $routed $corner $tag $report_file]
+}
+
+# The early and the late arrival of the rising clock edge at a pin, or stop.
+proc clock_arrivals {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $early > 1e6 || $late > 1e6} {
+        fail "[get_full_name $pin] has no clock arrival ($early, $late)"
+    }
+    list $early $late
+}

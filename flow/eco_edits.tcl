@@ -36,9 +36,8 @@ proc eco_true_output {register} {
 proc eco_gate_data {register enable name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set old [eco_pin_net $register D]
     set data [$register findITerm D]
-    set old [$data getNet]
-    if {$old eq "NULL"} { fail "ECO: [$register getName]/D is not connected" }
     set gate [odb::dbInst_create $block $master $name]
     set new [odb::dbNet_create $block ${name}_y]
     $data disconnect

@@ -4,13 +4,7 @@ source flow/common.tcl
 source flow/corner_session.tcl
 
 # take the inputs from the environment
-set routed [expr {[info exists env(CLOCK_SKEW_ROUTED)] ? $env(CLOCK_SKEW_ROUTED) : "$stage_folder/detail_route.odb"}]
-set corner [expr {[info exists env(CLOCK_SKEW_CORNER)] ? $env(CLOCK_SKEW_CORNER) : "ss"}]
-set report_file [expr {[info exists env(CLOCK_SKEW_REPORT)] ? $env(CLOCK_SKEW_REPORT) : "build/reports/clock_skew_pairs_$corner.txt"}]
-set tag [corner_tag $corner]
-foreach file [list $routed $constraints] {
-    if {![file readable $file]} { fail "no $file" }
-}
+lassign [report_inputs CLOCK_SKEW ss clock_skew_pairs] routed corner tag report_file
 
 # this corner alone, on its routed parasitics and the constraints of the built tree
 open_routed_corner $routed $tag [file rootname $report_file].spef
@@ -22,15 +16,6 @@ set clocks {core_clk fabric_clk}
 set unit_gate_pattern {*cg_*.icg}
 set report [list "# clock_skew_pairs, corner $tag, routed layout $routed" \
                 "# clock latency at the pin in ps, early and late arrival with the derates"]
-
-proc arrivals {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || $early > 1e6 || $late > 1e6} {
-        fail "[get_full_name $pin] has no clock arrival ($early, $late)"
-    }
-    list $early $late
-}
 
 proc clock_of {pin} {
     lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]
@@ -49,14 +34,14 @@ proc clock_path {pin} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set ports [get_ports -quiet -of_objects $net]
         if {[llength $ports]} {
-            return [linsert $stages 0 [list [get_full_name [lindex $ports 0]] port {*}[arrivals [lindex $ports 0]] {}]]
+            return [linsert $stages 0 [list [get_full_name [lindex $ports 0]] port {*}[clock_arrivals [lindex $ports 0]] {}]]
         }
         set drivers [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $drivers] != 1} { fail "[get_full_name $net] on the clock of [get_full_name $pin] has [llength $drivers] drivers" }
         set driver [lindex $drivers 0]
         set inst [get_cells -of_objects $driver]
         set gate [expr {[get_property $inst is_clock_gate] ? [gate_kind [get_full_name $inst]] : ""}]
-        set stages [linsert $stages 0 [list [get_full_name $inst] [get_property $inst ref_name] {*}[arrivals $driver] $gate]]
+        set stages [linsert $stages 0 [list [get_full_name $inst] [get_property $inst ref_name] {*}[clock_arrivals $driver] $gate]]
         set filter [expr {$gate eq "" ? "direction == input" : "direction == input && is_clock == 1"}]
         set inputs [get_pins -of_objects $inst -filter $filter]
         if {[llength $inputs] != 1} { fail "[get_full_name $inst] on the clock of [get_full_name $pin] has [llength $inputs] inputs" }
@@ -87,7 +72,7 @@ foreach clock $clocks {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set inst [get_cells -of_objects $pin]
         if {[get_property $inst is_memory] || [get_property $inst is_clock_gate]} continue
-        lassign [arrivals $pin] early late
+        lassign [clock_arrivals $pin] early late
         lappend values [expr {($early + $late) / 2}]
         dict set flops [get_full_name $pin] $pin
     }
@@ -147,7 +132,7 @@ dict for {name entry} $clock_pins {
     set group $kind
     if {$kind eq "flip-flop"} { set group "flip-flop, [gating $stages]" }
     set clock [lindex [clock_of $pin] 0]
-    dict lappend kinds [list $clock $group] [arrivals $pin]
+    dict lappend kinds [list $clock $group] [clock_arrivals $pin]
 }
 foreach key [lsort [dict keys $kinds]] {
     set values [dict get $kinds $key]
@@ -179,7 +164,7 @@ set pairs {}
 set untimed {}
 dict for {capture data_pins} $captures {
     lassign [dict get $clock_pins $capture] capture_pin capture_kind
-    lassign [arrivals $capture_pin] capture_early capture_late
+    lassign [clock_arrivals $capture_pin] capture_early capture_late
     set capture_clock [clock_of $capture_pin]
     foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
         if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
@@ -187,7 +172,7 @@ dict for {capture data_pins} $captures {
         if {![dict exists $clock_pins $launch]} { fail "$launch launches into $capture and is no traced clock pin" }
         if {[clock_of $start] ne $capture_clock} continue
         lassign [dict get $clock_pins $launch] - launch_kind
-        lassign [arrivals $start] launch_early launch_late
+        lassign [clock_arrivals $start] launch_early launch_late
         lappend pairs [list [expr {$launch_late - $capture_early}] [expr {$capture_late - $launch_early}] \
                            $launch $capture "$launch_kind to $capture_kind" $capture_clock]
     }
@@ -250,8 +235,8 @@ proc worst_pairs {pairs check count uncertainty} {
 proc pair_line {label check entry} {
     lassign $entry - value crpr pin slack setup hold launch capture kind clock
     set side [expr {$check eq "setup" ? 1 : 0}]
-    set launch_latency [lindex [arrivals [lindex [dict get $::clock_pins $launch] 0]] $side]
-    set capture_latency [lindex [arrivals [lindex [dict get $::clock_pins $capture] 0]] [expr {1 - $side}]]
+    set launch_latency [lindex [clock_arrivals [lindex [dict get $::clock_pins $launch] 0]] $side]
+    set capture_latency [lindex [clock_arrivals [lindex [dict get $::clock_pins $capture] 0]] [expr {1 - $side}]]
     format "%-10s %-10s %-5s %6.1f ps  %-26s launch %6.1f %s  capture %6.1f %s (%s)  CRPR %.1f  slack %.1f" \
         $label $clock $check $value $kind $launch_latency $launch $capture_latency $capture [lindex [split $pin /] end] \
         $crpr $slack
@@ -303,7 +288,7 @@ proc launch_pin {start} {
 }
 
 proc midway {pin} {
-    lassign [arrivals $pin] early late
+    lassign [clock_arrivals $pin] early late
     expr {($early + $late) / 2}
 }
 
@@ -328,7 +313,7 @@ foreach check {setup hold} {
                                 [get_full_name $start] $capture $finish]
             continue
         }
-        lassign [arrivals $pin] launch_early launch_late
+        lassign [clock_arrivals $pin] launch_early launch_late
         if {$check eq "setup"} {
             set launch $launch_late
             set skew [expr {$launch - $capture - $crpr}]

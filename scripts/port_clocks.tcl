@@ -4,13 +4,7 @@ source flow/common.tcl
 source flow/corner_session.tcl
 
 # take the inputs from the environment
-set routed [expr {[info exists env(PORT_CLOCKS_ROUTED)] ? $env(PORT_CLOCKS_ROUTED) : "$stage_folder/detail_route.odb"}]
-set corner [expr {[info exists env(PORT_CLOCKS_CORNER)] ? $env(PORT_CLOCKS_CORNER) : "tt"}]
-set report_file [expr {[info exists env(PORT_CLOCKS_REPORT)] ? $env(PORT_CLOCKS_REPORT) : "build/reports/port_clocks_$corner.txt"}]
-set tag [corner_tag $corner]
-foreach file [list $routed $constraints] {
-    if {![file readable $file]} { fail "no $file" }
-}
+lassign [report_inputs PORT_CLOCKS tt port_clocks] routed corner tag report_file
 
 # list the port groups of the functional constraints: name, clock, direction, ports
 set groups {
@@ -32,11 +26,7 @@ puts "port_clocks: corner $tag, routed layout $routed"
 # Take each latency midway between the early and the late arrival of the rising edge, as the mean
 # arrival of the port budgets does.
 proc latency {clock_pin} {
-    set early [get_property $clock_pin arrival_min_rise]
-    set late [get_property $clock_pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || $early > 1e6 || $late > 1e6} {
-        fail "[get_full_name $clock_pin] has no clock arrival ($early, $late)"
-    }
+    lassign [clock_arrivals $clock_pin] early late
     list [expr {($early + $late) / 2}] $early $late
 }
 

@@ -7,18 +7,24 @@ PORT_CLOCK_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/port_cloc
 
 .PHONY: port-clocks
 
-# Each corner runs in a router session of its own, since with several corners loaded the arrivals
-# mix corners. The report is written only when every group was found.
+# One corner's report by a script in scripts/, in a router session of its own, since with several
+# corners loaded the arrivals mix corners. $(1) is the script's name, $(2) the target's name and
+# $(3) the prefix of the script's environment variables. The script writes the report only when
+# every part was found; a failed run leaves none.
+define corner_report
+	@mkdir -p $(REPORT_DIR)
+	@echo "report $(2) $*"
+	@$(3)_CORNER=$* $(3)_ROUTED=$(REPORT_ROUTED) $(3)_REPORT=$@ \
+	    $(ROUTER) scripts/$(1).tcl > $(REPORT_DIR)/$(1)_$*.log 2>&1; \
+	status=$$?; \
+	grep "^$(1): " $(REPORT_DIR)/$(1)_$*.log; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/$(1)_$*.log | tail -5; \
+	    echo "$(2) $* failed, log in $(REPORT_DIR)/$(1)_$*.log"; rm -f $@; exit 1; fi
+endef
+
 $(PORT_CLOCK_REPORTS): $(REPORT_DIR)/port_clocks_%.txt: $(REPORT_ROUTED) scripts/port_clocks.tcl \
     flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
-	@mkdir -p $(REPORT_DIR)
-	@echo "report port-clocks $*"
-	@PORT_CLOCKS_CORNER=$* PORT_CLOCKS_ROUTED=$(REPORT_ROUTED) PORT_CLOCKS_REPORT=$@ \
-	    $(ROUTER) scripts/port_clocks.tcl > $(REPORT_DIR)/port_clocks_$*.log 2>&1; \
-	status=$$?; \
-	grep "^port_clocks: " $(REPORT_DIR)/port_clocks_$*.log; \
-	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/port_clocks_$*.log | tail -5; \
-	    echo "port-clocks $* failed, log in $(REPORT_DIR)/port_clocks_$*.log"; rm -f $@; exit 1; fi
+	$(call corner_report,port_clocks,port-clocks,PORT_CLOCKS)
 
 # Table of the mean latency, the skew within each group and the furthest register from the clock's
 # mean, one column set a corner. A line that does not parse, or a group missing at a corner, fails.
@@ -59,21 +65,14 @@ port-clocks: $(PORT_CLOCK_REPORTS)
 	@awk "$$PORT_CLOCKS_TABLE" $^
 
 # Clock skew between launch and capture registers, in a router session for each corner like the port
-# registers. The report is written only when every part was found.
+# registers.
 CLOCK_SKEW_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_skew_pairs_$(corner).txt)
 
 .PHONY: clock-skew-pairs
 
 $(CLOCK_SKEW_REPORTS): $(REPORT_DIR)/clock_skew_pairs_%.txt: $(REPORT_ROUTED) scripts/clock_skew_pairs.tcl \
     flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
-	@mkdir -p $(REPORT_DIR)
-	@echo "report clock-skew-pairs $*"
-	@CLOCK_SKEW_CORNER=$* CLOCK_SKEW_ROUTED=$(REPORT_ROUTED) CLOCK_SKEW_REPORT=$@ \
-	    $(ROUTER) scripts/clock_skew_pairs.tcl > $(REPORT_DIR)/clock_skew_pairs_$*.log 2>&1; \
-	status=$$?; \
-	grep "^clock_skew_pairs: " $(REPORT_DIR)/clock_skew_pairs_$*.log; \
-	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/clock_skew_pairs_$*.log | tail -5; \
-	    echo "clock-skew-pairs $* failed, log in $(REPORT_DIR)/clock_skew_pairs_$*.log"; rm -f $@; exit 1; fi
+	$(call corner_report,clock_skew_pairs,clock-skew-pairs,CLOCK_SKEW)
 
 clock-skew-pairs: $(CLOCK_SKEW_REPORTS)
 	@grep -H -E "^path (setup|hold) +1 " $^
