@@ -1051,7 +1051,8 @@ Release 1.1 changes the register unit by an ECO on the routed layout of
 release 1.0, so that everything the change leaves alone keeps its sign-off.
 The stages of release 1.0 and their scripts are unchanged, and ``make eco``
 first brings the 1.0 layout up to date, which rebuilds it byte for byte
-(synthesized netlist, every stage's DEF and the GDS, run r21). It then runs
+(synthesized netlist and every stage's DEF, run r21; the GDS equal but for
+the write dates that its library and structure headers carry). It then runs
 ``flow/eco.tcl`` on ``build/flow/detail_route.odb`` and writes the ECO's
 database, DEF, netlist and timing report as ``build/eco/flow/detail_route.*``
 and its GDS as ``build/eco/flow/final.gds``. The hand-off, the sign-off and

@@ -222,7 +222,7 @@ placement, without taps and memories.
      -
    * - `r21 <r21_eco_layout.rst>`_
      - 6734128
-     - 1.0 layout rebuilt byte-identical, the ECO stage, equiv, rtl, frozen
+     - 1.0 layout rebuilt to the same DEFs, the ECO stage, equiv, rtl, frozen
      - +10.6 (flow)
      - 0
      - +6.1 at FF (flow)

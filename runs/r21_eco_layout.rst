@@ -25,7 +25,7 @@ in the earlier build, and the ECO stage printed the lines below in 27 s
    * - ``build/flow/final.def``
      - e98faaf79cd6bfc8...
    * - ``build/flow/final.gds``
-     - equal
+     - equal but for the write dates in its library and structure headers
 
 The flow's timing report of the 1.0 layout is that of r17 (setup +10.6 ps
 at SS, hold +6.1 ps at FF by the flow's extraction), since the database is
@@ -111,7 +111,9 @@ It took 237 s on the earlier commit. The two ``-o`` options keep the 1.0
 synthesis as it is: without them the RTL given on the command line changes
 the synthesis step's content sum, and make synthesizes the patched RTL into
 ``build/synth``, whose next 1.0 target then synthesizes the 1.0 RTL again
-(seen once here; the 1.0 netlist came back byte for byte). The frozen figures were cells_added 2,
+(seen once here; the 1.0 netlist came back byte for byte).
+
+The frozen figures were cells_added 2,
 cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 6. That
 first try failed frozen on a configuration entry: it listed the six
 replaced fillers under ``except``, and the check answered that they match
@@ -128,3 +130,17 @@ grows by 8.7 ps (from 711.4 to 720.1 ps, against the 2,500 ps period); the
 path behind it was not traced. The core_rst_n constraints move by 0.15 ps,
 and the other changed values (AHB, fabric_rst_n and some scan_in arcs) by
 0.06 ps at most. The cell area grows from 14,184.641 to 14,184.816 µm².
+
+The GDS files
+-------------
+
+The GDS writer stamps each build with its date, in the library header and
+in each of the 290 structure headers, so no two builds of a GDS are equal
+byte for byte. After e08f658, the 1.0 GDS and the ECO's GDS of the working
+build (the ECO's rebuilt with the next commit's ECO script) were compared
+record by record with those of the fresh clone of r23:
+the same size (111,365,416 bytes for the 1.0 GDS), and the 291 date records
+are the only records that differ, in both files. (The comparison was a
+throwaway script, not committed; it reported a record with one flipped bit
+as a difference.) The claim of an equal GDS in the table above was first
+made on the earlier commit, where the date records were not looked at.
