@@ -12,7 +12,8 @@ FLOW_DIR := $(BUILD)/flow
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 
 # The layout that the hand-off, the sign-off and the project's checks read: release 1.1, the ECO on
-# the routed layout of release 1.0, or with LAYOUT=1.0 the layout of release 1.0 itself.
+# the routed layout of release 1.0, or with LAYOUT=1.0 the layout of release 1.0 itself, or with
+# LAYOUT=1125 the 1.125 GHz grade, built afresh in its own folder from the sources of release 1.1.
 LAYOUT ?= 1.1
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -20,6 +21,16 @@ ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SOURCES)/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+GRADE_DIR := $(BUILD)/1125
+GRADE_SOURCES := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_SOURCES)/design.json
+# the grade's core_clk period in ps, which its synthesis, layout and design description take, and
+# its bound on the core reset and the crossings in shift mode, one shift period
+GRADE_PERIOD := 888
+GRADE_SHIFT_BOUND := 10000
+GRADE_PATCHES := $(ECO_PATCHES) $(wildcard grade/rtl.patch)
+# the stage folder and, for the grade, its period and settings, for every router session
+FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR)
 ifeq ($(LAYOUT),1.0)
 LAYOUT_DIR := $(BUILD)
 ROUTED_DIR := $(FLOW_DIR)
@@ -32,8 +43,20 @@ ROUTED_DIR := $(ECO_FLOW_DIR)
 LAYOUT_DESIGN := $(ECO_DESIGN)
 VIEWS_DIR := views/1.1
 SIGNOFF_NAME := $(TOP)_eco
+else ifeq ($(LAYOUT),1125)
+SYNTH_DIR := $(GRADE_DIR)/synth
+FLOW_DIR := $(GRADE_DIR)/flow
+LAYOUT_DIR := $(GRADE_DIR)
+ROUTED_DIR := $(FLOW_DIR)
+LAYOUT_DESIGN := $(GRADE_DESIGN)
+VIEWS_DIR := views/1125
+SIGNOFF_NAME := $(TOP)_1125
+GRADE_SETTINGS := flow/grade_1125.tcl
+FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) CORE_PERIOD=$(GRADE_PERIOD) SHIFT_BOUND=$(GRADE_SHIFT_BOUND) FLOW_GRADE=$(GRADE_SETTINGS)
+# the grade's RTL files, from the description that 'make grade-sources' writes
+RTL ?= $(call design_files,$(GRADE_DESIGN))
 else
-$(error LAYOUT is 1.0 or 1.1, not $(LAYOUT))
+$(error LAYOUT is 1.0, 1.1 or 1125, not $(LAYOUT))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LAYOUT_RTL = $(call design_files,$(LAYOUT_DESIGN))
@@ -44,7 +67,9 @@ PARAMETERS ?=
 SLICE_TABLE ?= flow/slices.tsv
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
+# the grade's period, in its content sums
+SUM_GRADE := $(if $(GRADE_SETTINGS), period $(GRADE_PERIOD))
 STAGES := floorplan pins macros grid scan slices global_place detail_place
 
 .PHONY: all synth $(STAGES) place gds route picture picture-routed check-floorplan early bench bench-sim model-selftest ci signoff signoff-1.0 clean FORCE
@@ -65,14 +90,14 @@ endef
 # synthesis
 SYNTH_INPUTS := $(RTL) tools/synthesis.tcl constraints/func.sdc
 $(SYNTH_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
-	@test -n "$(RTL)" || { echo "no RTL: $(DESIGN) is missing or names no files"; exit 1; }
-	$(call content_sum,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTHESIS_EFFORT) $(PARAMETERS) $(TOP))
+	@test -n "$(RTL)" || { echo "no RTL: $(if $(GRADE_SETTINGS),$(GRADE_DESIGN),$(DESIGN)) is missing or names no files"; exit 1; }
+	$(call content_sum,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTHESIS_EFFORT) $(PARAMETERS) $(TOP)$(SUM_GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
 	@echo "synthesis of $(TOP)"
 	@start=$$(date +%s); \
 	SYNTH_OUTPUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
-	SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTHESIS_EFFORT) THREADS=$(THREADS) \
+	SYNTH_SDC=constraints/func.sdc $(FLOW_ENV) SYNTH_EFFORT=$(SYNTHESIS_EFFORT) THREADS=$(THREADS) \
 	$(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/synth.time
 	@grep "^Synthesis:" $(SYNTH_DIR)/synth.log
@@ -81,7 +106,7 @@ synth: $(NETLIST)
 
 # layout stages, each on the database of the one before
 floorplan_INPUT := $(NETLIST)
-pins_INPUT := $(FLOW_DIR)/floorplan.odb
+pins_INPUT := $(FLOW_DIR)/floorplan.odb $(if $(GRADE_SETTINGS),views/1.1/$(TOP).lef)
 macros_INPUT := $(FLOW_DIR)/pins.odb
 grid_INPUT := $(FLOW_DIR)/macros.odb
 scan_INPUT := $(FLOW_DIR)/grid.odb
@@ -91,12 +116,12 @@ detail_place_INPUT := $(FLOW_DIR)/global_place.odb constraints/func.sdc
 
 define stage
 $(FLOW_DIR)/$(1).sum: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON) FORCE
-	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON),$(TOOL_VERSIONS) $(THREADS))
+	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(FLOW_COMMON),$(TOOL_VERSIONS) $(THREADS)$(SUM_GRADE))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	@echo "stage $(1)"
 	@start=$$$$(date +%s); \
-	NETLIST=$(NETLIST) SLICE_TABLE=$(SLICE_TABLE) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	NETLIST=$(NETLIST) SLICE_TABLE=$(SLICE_TABLE) $(FLOW_ENV) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { grep -E "ERROR|Error" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
 
@@ -118,12 +143,12 @@ detail_route_INPUT := $(FLOW_DIR)/global_route.odb constraints/func.sdc
 
 define route_stage
 $(FLOW_DIR)/$(1).sum: $$($(1)_INPUT) flow/$(1).tcl $(ROUTE_COMMON) FORCE
-	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(ROUTE_COMMON),$(TOOL_VERSIONS) $(THREADS))
+	$$(call content_sum,$$@,$$($(1)_INPUT) flow/$(1).tcl $(ROUTE_COMMON),$(TOOL_VERSIONS) $(THREADS)$(SUM_GRADE))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	@echo "stage $(1)"
 	@start=$$$$(date +%s); \
-	FLOW_HOOKS=$(FLOW_HOOKS) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { grep -E "ERROR|Error" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
 
@@ -169,7 +194,7 @@ picture-routed: $(ROUTED_DIR)/layout_routed.png
 # The floorplan and scan targets, held against the placed design. The ECO starts from the routed
 # layout of this placement and moves none of its cells.
 check-floorplan: $(FLOW_DIR)/detail_place.odb
-	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(ROUTER) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(FLOW_ENV) $(ROUTER) scripts/check_floorplan.tcl
 
 # constraints and taps, in every mode, on the placement of release 1.0
 early: $(FLOW_DIR)/detail_place.odb
@@ -211,6 +236,10 @@ ci-flow: bench-sim place check-floorplan equivalence early
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PROJECT_CHECKS ?= check-floorplan check-slices check-vt check-outline check-clock-gating scan-shift powerup
+# the grade is also a drop-in for the abstract of release 1.1
+ifeq ($(LAYOUT),1125)
+SIGNOFF_PROJECT_CHECKS += check-dropin
+endif
 
 signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) handoff
 	@failed=""; \
@@ -239,6 +268,8 @@ include tests/powerup/rules.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include flow/handoff.mk
+include scripts/dropin.mk
 
 include flow/eco.mk
+include flow/grade.mk
 include tools/mutant_equivalence.mk

@@ -1,7 +1,11 @@
 # mmse_detector, functional mode
 
+# core_clk period in ps, the one figure that the bounds below follow. A build or a sign-off mode may
+# give it as CORE_PERIOD: the 1.125 GHz grade runs at 888. Releases 1.0 and 1.1 run at 941.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 941}]
+
 # clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -66,11 +70,12 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # scan ports
 # The chains stand still in this mode, but their ports are timed so that no path stays open. The
-# last chain holds the fabric_clk registers and the others core_clk's, each port at half its period.
+# last chain holds the fabric_clk registers and the others core_clk's, each port at half its period
+# in whole picoseconds.
 set chains [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set clock [expr {$chain == $chains - 1 ? $fabric : $core}]
-    set budget [expr {$chain == $chains - 1 ? 1250 : 470}]
+    set budget [expr {$chain == $chains - 1 ? 1250 : $core_period / 2}]
     set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$chain\]"]
@@ -82,7 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # start point.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 # The reset's delay is bounded to one core_clk period in place of its input budget.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer resolves a late arrival of the reset.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -90,10 +95,10 @@ set_false_path -hold -from [get_ports core_rst_n]
 # The two clocks are asynchronous. Only the synchronizers of the handshakes and of the core reset,
 # and the handshake data that they qualify, cross. The status and the core reset go to fabric_clk
 # within one core_clk period, so that the bits of a transfer arrive together.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Those bits meet synchronizers or are held still, so hold does not apply.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The configuration goes to core_clk within one core_clk period in the same way.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Its bits too meet synchronizers or are held still.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

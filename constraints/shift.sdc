@@ -1,5 +1,15 @@
 # mmse_detector, scan shift mode
 
+# The functional core_clk period in ps, as in the functional mode: CORE_PERIOD where a build or a
+# sign-off mode gives it (888 in the 1.125 GHz grade), else 941 (releases 1.0 and 1.1).
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 941}]
+# The bound on the core reset and on the crossings in this mode, in ps. Releases 1.0 and 1.1 keep
+# the functional period here. The grade gives SHIFT_BOUND, the shift period of 10,000 ps: the tester
+# holds core_rst_n still while the chains shift at 100 MHz and changes it at most once a shift
+# cycle, and in this mode no chain crosses between the clocks and no crossing carries data that a
+# shift captures, so a change needs only to settle within the shift cycle in which it is made.
+set shift_bound [expr {[info exists ::env(SHIFT_BOUND)] ? $::env(SHIFT_BOUND) : $core_period}]
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
@@ -83,18 +93,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # core_rst_n is asynchronous. In scan_mode it bypasses the synchronizers and reaches the registers
 # that the synchronized resets drive. The input delay makes it a start point.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
-# The reset's delay is bounded to the functional core_clk period, as in that mode.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+# The reset's delay is bounded as said at the top: the functional period in releases 1.0 and 1.1,
+# the shift period in the grade.
+set_max_delay $shift_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # The reset is held still while the chains shift.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # crossings between core_clk and fabric_clk
 # The two clocks come from their own ports and are asynchronous here too, and no chain crosses
-# between them. The status and the core reset keep their functional bound to fabric_clk.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# between them. The status and the core reset keep the bound said at the top to fabric_clk.
+set_max_delay $shift_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Those bits meet synchronizers or are held still, so hold does not apply.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# The configuration keeps its functional bound to core_clk.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The configuration keeps the same bound to core_clk.
+set_max_delay $shift_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Its bits too meet synchronizers or are held still.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

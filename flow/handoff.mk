@@ -19,7 +19,7 @@ define handoff_view
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff $(2)"
 	@start=$$(date +%s); \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLOW=$(ROUTED_DIR) $(3) $(ROUTER) flow/handoff_$(1).tcl \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLOW=$(ROUTED_DIR) $(FLOW_ENV) $(3) $(ROUTER) flow/handoff_$(1).tcl \
 	    > $(HANDOFF_DIR)/$(2).log 2>&1 \
 	    || { grep -E "ERROR|Error" $(HANDOFF_DIR)/$(2).log | tail -20; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/$(2).time
@@ -99,7 +99,7 @@ handoff-readback: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDO
 	    READBACK_DIR=$(READBACK_DIR) READBACK_MODE=$$mode READBACK_DEF=$(READBACK_DEF) \
 	    READBACK_TIMING=$(READBACK_TIMING) READBACK_LEF=$(READBACK_LEF) READBACK_LIBERTY=$(READBACK_LIBERTY) \
 	    READBACK_NETLIST=$(READBACK_NETLIST) READBACK_SPEF=$(READBACK_SPEF) \
-	    READBACK_SDC=$(subst %,$$mode,$(READBACK_SDC)) $(ROUTER) scripts/readback_$$script.tcl > $$log 2>&1; \
+	    READBACK_SDC=$(subst %,$$mode,$(READBACK_SDC)) $(FLOW_ENV) $(ROUTER) scripts/readback_$$script.tcl > $$log 2>&1; \
 	  fi; \
 	  status=$$?; \
 	  grep "^readback" $$log; \

@@ -32,8 +32,32 @@ set_io_pin_constraint -pin_names [dict get $edges north] -region top:$channel_le
 set_io_pin_constraint -pin_names [dict get $edges east] -region right:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [dict get $edges south] -region bottom:*
 
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
-    -corner_avoidance $pin_corner_gap -min_distance 2 -min_distance_in_tracks
+# A drop-in part takes every signal pin's layer, shape and place from the abstract of the part that
+# it replaces, since pins placed afresh follow its own netlist.
+if {[info exists pin_abstract]} {
+    set abstract [open $pin_abstract]
+    set pin ""
+    set placed 0
+    while {[gets $abstract line] >= 0} {
+        if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+        if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
+        if {[regexp {^\s*USE (POWER|GROUND) ;} $line]} { set pin "" }
+        if {$pin ne "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            if {[$block findBTerm $pin] eq "NULL"} { fail "$pin_abstract: pin $pin is no port of $top" }
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+            set pin ""
+        }
+    }
+    close $abstract
+    set ports [llength [$block getBTerms]]
+    if {$placed != $ports} { fail "$pin_abstract places $placed pins of $ports" }
+    puts "Pins: $placed placed as in $pin_abstract"
+} else {
+    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
+        -corner_avoidance $pin_corner_gap -min_distance 2 -min_distance_in_tracks
+}
 
 dict for {edge names} $edges {
     puts "Pins: [llength $names] on the $edge edge"

@@ -9,13 +9,14 @@ set row_height 0.27
 set site_width 0.054
 
 # files
-# The make file may point the flow at another netlist or slice table, as for trials on a stand-in top.
+# The make file may point the flow at another netlist, stage folder or slice table, as for the
+# 1.125 GHz grade or for trials on a stand-in top.
 set top mmse_detector
 set netlist build/synth/$top.v
 set stage_folder build/flow
 set constraints constraints/func.sdc
 set slice_table flow/slices.tsv
-foreach {name variable} {netlist NETLIST slice_table SLICE_TABLE} {
+foreach {name variable} {netlist NETLIST stage_folder FLOW_FOLDER slice_table SLICE_TABLE} {
     if {[info exists env($variable)] && $env($variable) ne ""} { set $name $env($variable) }
 }
 
@@ -75,3 +76,9 @@ set scan_exempt {*sync.stage1_q* *sync.stage2_q*}
 # placement
 set placement_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*}
+
+# A part that differs from release 1.1 in its settings names a file that sets them again, after
+# those above (FLOW_GRADE: the 1.125 GHz grade's flow/grade_1125.tcl).
+if {[info exists env(FLOW_GRADE)] && $env(FLOW_GRADE) ne ""} {
+    source $env(FLOW_GRADE)
+}

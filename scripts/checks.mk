@@ -14,7 +14,7 @@ define run_check
 	@mkdir -p $(CHECK_DIR)
 	@echo "check $(1)"
 	@CHECK_ROUTED=$(CHECK_ROUTED) CHECK_SITES=$(CHECK_SITES) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) \
-	    SLICE_TABLE=$(SLICE_TABLE) $(ROUTER) scripts/check_$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; \
+	    SLICE_TABLE=$(SLICE_TABLE) $(FLOW_ENV) $(ROUTER) scripts/check_$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	grep "^$(1): " $(CHECK_DIR)/$(1).log; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(CHECK_DIR)/$(1).log | tail -5; \
@@ -50,4 +50,4 @@ check-clock-gating-only:
 	$(call run_check,clock_gating)
 
 check-floorplan-only:
-	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(ROUTER) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(FLOW_ENV) $(ROUTER) scripts/check_floorplan.tcl

@@ -14,7 +14,7 @@ PORT_CLOCK_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/port_cloc
 define corner_report
 	@mkdir -p $(REPORT_DIR)
 	@echo "report $(2) $*"
-	@$(3)_CORNER=$* $(3)_ROUTED=$(REPORT_ROUTED) $(3)_REPORT=$@ \
+	@$(3)_CORNER=$* $(3)_ROUTED=$(REPORT_ROUTED) $(3)_REPORT=$@ $(FLOW_ENV) \
 	    $(ROUTER) scripts/$(1).tcl > $(REPORT_DIR)/$(1)_$*.log 2>&1; \
 	status=$$?; \
 	grep "^$(1): " $(REPORT_DIR)/$(1)_$*.log; \
@@ -76,3 +76,26 @@ $(CLOCK_SKEW_REPORTS): $(REPORT_DIR)/clock_skew_pairs_%.txt: $(REPORT_ROUTED) sc
 
 clock-skew-pairs: $(CLOCK_SKEW_REPORTS)
 	@grep -H -E "^path (setup|hold) +1 " $^
+
+# Worst paths of a stage by unit and cause: setup at SS and hold at FF in both modes, each in a router
+# session of its own, on the clock tree stage unless STAGE_PATHS_STAGE names another.
+STAGE_PATHS_STAGE ?= clock_tree
+STAGE_PATHS_RUNS := setup_ss_func setup_ss_shift hold_ff_func hold_ff_shift
+STAGE_PATHS_REPORTS := $(foreach run,$(STAGE_PATHS_RUNS),$(REPORT_DIR)/stage_paths_$(STAGE_PATHS_STAGE)_$(run).txt)
+
+.PHONY: stage-paths
+
+$(STAGE_PATHS_REPORTS): $(REPORT_DIR)/stage_paths_$(STAGE_PATHS_STAGE)_%.txt: $(FLOW_DIR)/$(STAGE_PATHS_STAGE).odb \
+    scripts/stage_paths.tcl flow/corner_session.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
+	@mkdir -p $(REPORT_DIR)
+	@echo "report stage-paths $*"
+	@set -- $(subst _, ,$*); \
+	STAGE_PATHS_DATABASE=$< STAGE_PATHS_CHECK=$$1 STAGE_PATHS_CORNER=$$2 STAGE_PATHS_MODE=$$3 STAGE_PATHS_REPORT=$@ \
+	    $(FLOW_ENV) $(ROUTER) scripts/stage_paths.tcl > $(REPORT_DIR)/stage_paths_$(STAGE_PATHS_STAGE)_$*.log 2>&1; \
+	status=$$?; \
+	grep "^stage_paths: " $(REPORT_DIR)/stage_paths_$(STAGE_PATHS_STAGE)_$*.log; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/stage_paths_$(STAGE_PATHS_STAGE)_$*.log | tail -5; \
+	    echo "stage-paths $* failed"; rm -f $@; exit 1; fi
+
+stage-paths: $(STAGE_PATHS_REPORTS)
+	@for report in $^; do echo; cat $$report; done
