@@ -224,9 +224,17 @@ model-selftest:
 # threads, so the mutants check runs in a sign-off run of its own beside the other bench checks.
 # Two flow steps run at a time: the four-state runs beside synthesis, and the equivalence proof
 # beside the early sign-off run.
-.PHONY: ci-flow bench-mutants
+# The bench of the other RTL that a release ships, that of release 1.0 and the grade's, runs alone.
+.PHONY: ci-flow bench-mutants bench-run bench-releases
 ci:
-	$(MAKE) -j 4 --no-print-directory bench bench-mutants ci-flow BENCH_CHECKS=lock,design,bench,coverage
+	$(MAKE) -j 4 --no-print-directory bench bench-mutants ci-flow bench-releases BENCH_CHECKS=lock,design,bench,coverage
+
+bench-run: $(LAYOUT_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(LAYOUT_DIR)/signoff-bench-run
+
+bench-releases:
+	$(MAKE) --no-print-directory bench-run LAYOUT=1.0
+	$(MAKE) --no-print-directory bench-run LAYOUT=1125
 
 ci-flow: bench-sim place check-floorplan equivalence early
 
