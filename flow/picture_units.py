@@ -74,7 +74,7 @@ print(f"picture: {len(sizes)} masters from {len(lef_files)} LEF files")
 # read placement, ports and connections from the DEF
 placed = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 port = re.compile(r"^\s*- (\S+) \+ NET")
-port_place = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \)")
+port_place = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 connection = re.compile(r"\( (\S+) (\S+) \)")
 cells = {}
 ports = {}
