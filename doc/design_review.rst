@@ -254,3 +254,78 @@ the release carries. Each run or check named here passed on the release
      - The testbench changes of release 1.1 other than the clear runs stay
        in ``tb/``, and the ECO's test patch applies on top of them.
      - CI time in the README (r19)
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (the 1.125 GHz grade) lists the findings below,
+each with its failing case and the fix that the release carries. Each run
+or check named here passed on the grade's build (runs r25 and r26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A grade built from the design description takes ``rtl/`` and
+       ``tb/`` without the ECO's patches, so it ships the clear fault of
+       release 1.0 and its bench lacks the runs that catch it, while a
+       frozen table without the netlist notices nothing.
+     - high
+     - The grade's sources are the copy of release 1.1 with both ECO
+       patches, and its design description is the ECO's at 888 ps. The
+       grade's configuration carries the ECO's fault that removes the RTL
+       patch.
+     - +test=core_reset on the grade's RTL and netlist; the fault
+       eco_rtl_reverted in the grade's whole run (r26)
+   * - 2
+     - The testbench bounds each steady-state interval at the lane cycles
+       + 40, 34 cycles above the measured 10,022, so a retime that adds a
+       bubble at each RE fails the workload run although both goals pass.
+     - medium
+     - A change may add pipeline latency but no bubble. No path called
+       for an RTL change (r25), so the grade's cycles are those of release
+       1.1.
+     - +test=workload, bench_prb_cycles (r26)
+   * - 3
+     - A plain register on ``layer_tready`` advances the output on a
+       stale ready and repeats or drops a beat under backpressure.
+     - medium
+     - The path would be cut by an output skid buffer or by counts
+       computed ahead. It meets 888 ps without either, by sizing and Vt
+       alone, so the output scaler is unchanged.
+     - r25 (clock tree stage), the sign-off timing (r26)
+   * - 4
+     - Deriving the shift mode's bound on ``core_rst_n`` from the new
+       functional period leaves a few picoseconds on a path through the
+       scan_mode bypass into the unit gates' enables that a functional
+       report would not read.
+     - medium
+     - The grade bounds the core reset and the crossings in shift mode to
+       one shift period, with the reason in the constraints, and the
+       shift-mode paths were read at both bounds.
+     - r25 (-23.6 ps at the clock tree stage and +64.3 ps routed at
+       888 ps; +4,668 ps at 10 ns)
+   * - 5
+     - A miss left in the pending list makes the release run fail, and a
+       pending row for a mutant that passes the floors fails by itself.
+     - low
+     - The grade closed with nothing pending, and surviving mutants are
+       listed in the run record only.
+     - the release run of the grade (r28)
+   * - 6
+     - A grade laid out afresh places its pins for its own netlist, and
+       the frozen pins check leaves the supply pins out, so a grade can
+       leave the outline and pin order of release 1.1 while a moved strap
+       passes.
+     - high
+     - The grade places every signal pin as the abstract of release 1.1
+       has it, and the project's drop-in check compares the grade's
+       abstract, supply straps included, with that of release 1.1.
+     - ``make check-dropin LAYOUT=1125``; the fault moved_supply_strap
+       (r26)

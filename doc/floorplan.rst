@@ -226,6 +226,13 @@ Pins
 A port that matches none of these patterns stops the pins stage. The router
 places the pins within their stretches for the shortest wires.
 
+The 1.125 GHz grade is a drop-in for release 1.1, so its pins stage does not
+place pins for its own netlist. It reads the abstract of release 1.1
+(``views/1.1/mmse_detector.lef``) and gives every signal pin that
+abstract's layer, shape and place, and it stops if the abstract does not
+place every port. Placed afresh for the grade's netlist, 418 of the 479
+signal pins moved (run r25).
+
 Power grid
 ----------
 

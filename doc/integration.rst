@@ -508,3 +508,83 @@ What the views leave out
 * The GDS top cell holds two boxes on layer 31/0, which the kit's layer map
   does not name. They are the DEF's soft placement blockages between the
   power memories, and the sign-off DRC passes with them.
+
+The 1.125 GHz grade
+-------------------
+
+Release 1.2 adds a grade of the block with core_clk at 888 ps, for an SoC
+that carries the carrier's 273 PRBs on five instances. Each instance then
+takes up to 55 PRBs a slot and must finish a PRB within 9,090 ns, which the
+grade does in 10,022 cycles, 8,900 ns (specification, The 1.125 GHz grade).
+The grade is a drop-in for release 1.1. Its outline, pins, pin order and
+supply straps are those of release 1.1 (``make check-dropin LAYOUT=1125``
+compares its abstract with ``views/1.1`` and passes), and so are its ports,
+memories, modes, scan ports and function. Inside the outline it is a new
+layout, with its own netlist, placement, clock tree and grid wiring, so its
+views are its own, in ``views/1125``, and ``make handoff-1125`` writes all
+of them into ``build/1125/handoff``.
+
+Every budget of the port tables above holds for the grade in picoseconds.
+A budget therefore leaves less of the period inside the block: 248 ps for
+the sample ports, 485 ps for the estimate ports and 435 ps for the layer
+ports. Each core scan port has half of the grade's period (444 ps) in
+functional use. The tables below give what differs from release 1.1, as
+measured on the grade's routed layout by ``make port-clocks LAYOUT=1125``
+(commit 8670812) and by the grade's sign-off run (r26).
+
+.. list-table:: Clocks and port registers of the grade
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk mean insertion delay
+     - 245.0 ps
+     - 182.5 ps
+     - 147.5 ps
+   * - core_clk skew over all 12,515 flip-flops
+     - 34.0 ps
+     - 23.6 ps
+     - 20.9 ps
+   * - fabric_clk mean insertion delay
+     - 88.1 ps
+     - 65.1 ps
+     - 52.0 ps
+   * - fabric_clk skew over all 147 flip-flops
+     - 9.5 ps
+     - 7.6 ps
+     - 6.8 ps
+   * - Furthest port register from its clock's mean
+     - 13.4 ps (``layer_*`` outputs)
+     - 10.7 ps
+     - 9.0 ps
+
+The grade's core_clk tree is about 37 ps longer at SS than that of release
+1.1, so balance your tree to the grade's figures when you place the grade.
+
+.. list-table:: Power, drop and scan of the grade
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Grade
+   * - Power at TT on the workload
+     - 68.6 mW, 1.3 mW of it leakage
+     - 72.5 mW, 1.29 mW of it leakage
+   * - Static drop, VDD
+     - 1.29% (9.0 mV at power_ram2)
+     - 1.36% (9.5 mV at power_ram2)
+   * - Static drop, VSS
+     - 1.48% (10.4 mV at power_ram0)
+     - 1.56% (10.9 mV at power_ram0)
+   * - Scan chains
+     - 48, 12,653 flip-flops
+     - 48, 12,650 flip-flops: chains 0 to 46 of 266 or 267 on core_clk,
+       chain 47 of 141 on fabric_clk
+
+The grade's drop leaves 0.64% (4.5 mV) of VDD and 0.44% (3.1 mV) of VSS for
+your grid within the 2% limit. Its scan chains are listed in
+``build/1125/flow/scan_chains.txt``, in the same form as those of release
+1.1, but they hold other flip-flops in another order, so scan patterns
+must be generated from the grade's own netlist.

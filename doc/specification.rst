@@ -741,3 +741,61 @@ Every flip-flop is a scan flip-flop, except those of the synchronizers.
 Chains hold at most 300 flip-flops, each chain in one clock domain. The
 scan ports stand in the RTL, with outputs at 0 until the chains are
 stitched.
+
+The 1.125 GHz grade
+-------------------
+
+Release 1.2 adds a grade of the block for an SoC that carries the
+carrier's 273 PRBs on five instances instead of six. The grade has the
+function, ports, memories, modes, scan ports, outline, pins and supply pins
+of release 1.1, and only the functional core_clk period differs: 888 ps
+(1.126 GHz) in place of 941 ps. The grade is synthesized, placed and
+routed afresh at that period. Every other target of this specification
+holds for it as stated, the port budgets included.
+
+Five instances take up to 55 PRBs each in a 0.5 ms slot (273 / 5 = 54.6),
+so each PRB must be equalized within 500 µs / 55 = 9,090 ns. That time a
+PRB is a target of the grade: the bench's steady-state cycles a PRB times
+the core_clk period must not exceed 9,090 ns. At the 941 ps of release 1.1
+the measured 10,022 cycles take 9,431 ns. At 888 ps they take 8,900 ns,
+and the target allows up to 10,236 cycles, 214 more than measured. Note
+that 10,022 cycles alone would need a period of 907 ps at most, so the
+grade's period leaves that margin for the PRB mix and for the testbench's
+own bound of lane cycles + 40 (10,056 cycles for 8 layers and 16 beams).
+
+The port budgets stay in picoseconds, because the neighbours' flip-flops
+and the wires across the partitions don't get faster with this block. The
+time left inside the block for a path between a port and its register is
+the period less the budget and the 28 ps setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, in and out
+     - Left inside at 941 ps
+     - Left inside at 888 ps
+   * - ``sample_*``
+     - 612 ps
+     - 301 ps
+     - 248 ps
+   * - ``estimate_*``
+     - 375 ps
+     - 538 ps
+     - 485 ps
+   * - ``layer_*``
+     - 425 ps
+     - 488 ps
+     - 435 ps
+   * - ``ahb_*``, ``fabric_rst_n``
+     - 1.25 ns on fabric_clk
+     - 1,175 ps
+     - 1,175 ps
+
+The bounds that follow the period follow the grade's period: each core
+scan port has half of it in functional use (444 ps), and the core reset and
+the crossings are bounded to one period (888 ps) in that mode. In shift
+mode the grade bounds the core reset and the crossings to one shift period
+(10 ns), because the tester holds core_rst_n still while the chains shift
+at 100 MHz and no shift captures data that crosses between the clocks.
+Release 1.1 keeps its functional period for those bounds in shift mode.
