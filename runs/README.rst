@@ -260,3 +260,23 @@ placement, without taps and memories.
      - 0
      - 56,948
      - 9,453
+   * - `r25 <r25_grade_paths.rst>`_
+     - 8670812
+     - the grade at 888 ps through clock trees and routing, paths by unit
+     - +11.9 (clock trees), +22.8 (sign-off, first build)
+     - 0
+     - +7.3 at FF (sign-off, first build)
+     - 0
+     - 0
+     - 57,235
+     - 9,504
+   * - `r26 <r26_grade_signoff_recorded.rst>`_
+     - 2a717f2
+     - make signoff of the grade, SIGNOFF PASS, recorded
+     - +21.2 (sign-off)
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 57,235
+     - 9,504

@@ -140,6 +140,16 @@ ceiling. The only flow change is the pin placement of a drop-in part. The
 shift mode's bound on the core reset and the crossings is taken from the
 shift mode (specification, The 1.125 GHz grade).
 
+Release 1.0 and 1.1 after the flow changes
+------------------------------------------
+
+The constraints, the settings, the pins stage and the make file changed for
+the grade, so every stage of release 1.0 and the ECO of release 1.1 ran
+again, after the constraint change and again after the pin change. Both
+times the final DEFs came out with the digests of r21 and r23
+(e98faaf79cd6bfc8... for release 1.0, 5bbae77683db7d6b... for release 1.1),
+and the synthesis netlist of release 1.0 with c1449045bef7....
+
 Not checked here: the placement estimate does not model the routed wires,
 and the hold figures before the hold repair say only where that repair
 works. The routed figures of the released build are in the grade's

@@ -14,6 +14,22 @@ mmse_detector,setup_slack_ns,0.018716
 mmse_detector,synth_cells,48152
 mmse_detector,timed_endpoints,56201
 mmse_detector,wire_length_um,385563
+mmse_detector_1125,bench_prb_cycles,10022
+mmse_detector_1125,bench_prb_cycles_mixed,10022
+mmse_detector_1125,cell_area_um2,9503.52
+mmse_detector_1125,core_area_um2,25604.4
+mmse_detector_1125,die_area_um2,27035.8
+mmse_detector_1125,excepted_endpoints,498
+mmse_detector_1125,exceptions,16
+mmse_detector_1125,hold_slack_ns,0.006997
+mmse_detector_1125,max_delays_ns,10.888
+mmse_detector_1125,period_ns,0.888
+mmse_detector_1125,power_mw,72.5067
+mmse_detector_1125,prb_time_ns,8899.54
+mmse_detector_1125,setup_slack_ns,0.021197
+mmse_detector_1125,synth_cells,48006
+mmse_detector_1125,timed_endpoints,56189
+mmse_detector_1125,wire_length_um,387593
 mmse_detector_eco,bench_prb_cycles,10022
 mmse_detector_eco,bench_prb_cycles_mixed,10022
 mmse_detector_eco,cell_area_um2,9452.99
