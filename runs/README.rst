@@ -280,3 +280,23 @@ placement, without taps and memories.
      - 0
      - 57,235
      - 9,504
+   * - `r27 <r27_release_make_signoff_1125.rst>`_
+     - 90feb7a
+     - make signoff-1125 from a clean checkout, SIGNOFF PASS
+     - +21.2 (sign-off)
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 57,235
+     - 9,504
+   * - `r28 <r28_release_1125.rst>`_
+     - 90feb7a
+     - release run of the grade, SIGNOFF PASS
+     - +21.2 (sign-off)
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 57,235
+     - 9,504
