@@ -8,7 +8,7 @@ then ``make LAYOUT=1125 route``). The first build placed the pins afresh,
 as the flow of release 1.1 does. The grade's drop-in check then found 418
 of the 479 signal pins away from their places in release 1.1 (836
 differences, two a pin), because the
-pin placer follows the netlist, so from c7995dd on the grade places every
+pin placer follows the netlist, so from 8670812 on the grade places every
 signal pin as the abstract of release 1.1 has it. Both builds are below.
 ``make LAYOUT=1125 stage-paths`` read each build's clock tree stage, one
 corner and one mode in each router session, with wires estimated from the
@@ -25,9 +25,11 @@ Setup at SS
 
 No end point is below 0 ps at SS after placement, after the clock trees or
 after routing, in either build. The repair in placement and in the clock
-tree stage spends SLVT on the deep paths: the worst paths of the lanes,
-the power unit and the inverse have 21 to 28 of their 24 to 29 cells in
-SLVT. The three paths that bound release 1.1 within 1 ps of each other at
+tree stage spends SLVT on the deep paths. In the first build the worst
+paths of the lanes, the power unit, the inverse and the sequencer have 21
+to 28 of their 24 to 29 cells in SLVT. In 8670812 those of the lanes and
+the power unit have 16 to 26 of 22 to 27, and the inverse's worst path is
+a shorter one, mostly in RVT. The three paths that bound release 1.1 within 1 ps of each other at
 941 ps are no longer a wall at 888 ps.
 
 .. list-table:: Worst path of each unit at SS, clock tree stage, functional mode
@@ -35,8 +37,8 @@ SLVT. The three paths that bound release 1.1 within 1 ps of each other at
 
    * - Unit
      - First build (ps)
-     - c7995dd (ps)
-     - Cells, SLVT/LVT/RVT (c7995dd)
+     - 8670812 (ps)
+     - Cells, SLVT/LVT/RVT (8670812)
      - Cause
    * - ``lane[1].u_lane``
      - +16.9
@@ -95,7 +97,7 @@ Hold at FF and the shift mode
 -----------------------------
 
 Before the hold repair of the global route stage, 52 (first build) and 28
-(c7995dd) end points are below 0 ps at FF, none below -30 ps. The worst are
+(8670812) end points are below 0 ps at FF, none below -30 ps. The worst are
 -6.9 and -4.0 ps, on scan hops between neighbouring flip-flops and on two
 input ports' capture registers. The repair mends them: after routing, the
 first build's sign-off timing has +7.3 ps at FF.
