@@ -32,18 +32,23 @@ proc read_routed_parasitics {spef} {
     file delete $spef
 }
 
-# Open a routed database at one corner, with the parasitics extracted from it and the constraints
-# read on the built trees.
-proc open_routed_corner {routed tag spef} {
+# Read the constraints on the built trees, or stop on one that matches nothing.
+proc read_corner_constraints {} {
     global constraints
-    read_corner_libraries $tag
-    read_db $routed
-    read_routed_parasitics $spef
     set ::clock_tree_built 1
     with_output_to_variable messages { read_sdc $constraints }
     puts -nonewline $messages
     if {[regexp {WARNING STA-} $messages]} { fail "$constraints: a constraint matches nothing or does nothing" }
     set_propagated_clock [all_clocks]
+}
+
+# Open a routed database at one corner, with the parasitics extracted from it and the constraints
+# read on the built trees.
+proc open_routed_corner {routed tag spef} {
+    read_corner_libraries $tag
+    read_db $routed
+    read_routed_parasitics $spef
+    read_corner_constraints
 }
 
 # The inputs of a report on one corner, from the environment variables PREFIX_ROUTED,

@@ -25,10 +25,7 @@ if {$routed} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }
-set ::clock_tree_built 1
-with_output_to_variable messages { read_sdc $constraints }
-if {[regexp {WARNING STA-} $messages]} { fail "$constraints: a constraint matches nothing or does nothing" }
-set_propagated_clock [all_clocks]
+read_corner_constraints
 
 # the unit of a pin: a lane's instance, else the first level of the hierarchy
 proc unit_of {name} {
