@@ -13,7 +13,9 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 # The layout that the hand-off, the sign-off and the project's checks read: release 1.1, the ECO on
 # the routed layout of release 1.0, or with LAYOUT=1.0 the layout of release 1.0 itself, or with
-# LAYOUT=1125 the 1.125 GHz grade, built afresh in its own folder from the sources of release 1.1.
+# LAYOUT=1125 the 1.125 GHz grade, built afresh in its own folder from the sources of release 1.1,
+# or with LAYOUT=lp the low-power version of release 1.3, the same sources with each memory clock
+# pin gated, built afresh at 941 ps.
 LAYOUT ?= 1.1
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -29,6 +31,11 @@ GRADE_DESIGN := $(GRADE_SOURCES)/design.json
 GRADE_PERIOD := 888
 GRADE_SHIFT_BOUND := 10000
 GRADE_PATCHES := $(ECO_PATCHES) $(wildcard grade/rtl.patch)
+LP_DIR := $(BUILD)/lp
+LP_SOURCES := $(LP_DIR)/src
+LP_DESIGN := $(LP_SOURCES)/design.json
+LP_PERIOD := 941
+LP_PATCHES := $(ECO_PATCHES) lp/rtl.patch
 # the stage folder and, for the grade, its period and settings, for every router session
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR)
 ifeq ($(LAYOUT),1.0)
@@ -55,8 +62,21 @@ GRADE_SETTINGS := flow/grade_1125.tcl
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) CORE_PERIOD=$(GRADE_PERIOD) SHIFT_BOUND=$(GRADE_SHIFT_BOUND) FLOW_GRADE=$(GRADE_SETTINGS)
 # the grade's RTL files, from the description that 'make grade-sources' writes
 RTL ?= $(call design_files,$(GRADE_DESIGN))
+else ifeq ($(LAYOUT),lp)
+SYNTH_DIR := $(LP_DIR)/synth
+FLOW_DIR := $(LP_DIR)/flow
+LAYOUT_DIR := $(LP_DIR)
+ROUTED_DIR := $(FLOW_DIR)
+LAYOUT_DESIGN := $(LP_DESIGN)
+VIEWS_DIR := views/lp
+SIGNOFF_NAME := $(TOP)_lp
+GRADE_SETTINGS := flow/lp.tcl
+GRADE_PERIOD := $(LP_PERIOD)
+FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
+# the part's RTL files, from the description that 'make lp-sources' writes
+RTL ?= $(call design_files,$(LP_DESIGN))
 else
-$(error LAYOUT is 1.0, 1.1 or 1125, not $(LAYOUT))
+$(error LAYOUT is 1.0, 1.1, 1125 or lp, not $(LAYOUT))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LAYOUT_RTL = $(call design_files,$(LAYOUT_DESIGN))
@@ -90,7 +110,7 @@ endef
 # synthesis
 SYNTH_INPUTS := $(RTL) tools/synthesis.tcl constraints/func.sdc
 $(SYNTH_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
-	@test -n "$(RTL)" || { echo "no RTL: $(if $(GRADE_SETTINGS),$(GRADE_DESIGN),$(DESIGN)) is missing or names no files"; exit 1; }
+	@test -n "$(RTL)" || { echo "no RTL: $(if $(GRADE_SETTINGS),$(LAYOUT_DESIGN),$(DESIGN)) is missing or names no files"; exit 1; }
 	$(call content_sum,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTHESIS_EFFORT) $(PARAMETERS) $(TOP)$(SUM_GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -244,8 +264,8 @@ ci-flow: bench-sim place check-floorplan equivalence early
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PROJECT_CHECKS ?= check-floorplan check-slices check-vt check-outline check-clock-gating scan-shift powerup
-# the grade is also a drop-in for the abstract of release 1.1
-ifeq ($(LAYOUT),1125)
+# the grade and the low-power version are also drop-ins for the abstract of release 1.1
+ifneq ($(filter 1125 lp,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-dropin
 endif
 
@@ -280,4 +300,5 @@ include scripts/dropin.mk
 
 include flow/eco.mk
 include flow/grade.mk
+include flow/lp.mk
 include tools/mutant_equivalence.mk
