@@ -490,6 +490,46 @@ The memories have a typical view only, which serves all three corners.
 Registers on port paths must lie within 30 ps of the mean arrival of their
 clock.
 
+Memory clocks of the low-power version
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the low-power version of release 1.3 each of the 16 memory clock pins
+has a clock gate of its own in the memory wrapper, and the rule above is
+replaced: each memory clock pin takes its own gate's clock and nothing
+else, and no other load shares a memory gate. The clock gate cell is the
+project's ``ICGx4``, enabled by the registered request that the memory
+samples at the same edge.
+
+The tree stage takes the 16 gates' clock pins off core_clk before the tree
+is built, in place of the memory pins. Afterwards each gate is placed beside
+its memory pin, at the pin's height on the memory's pin edge, so the gated
+net is a few microns long and needs no tree. The gates of ``power_ram0``
+and ``power_ram1`` therefore stand in the 5.4 µm channels between the power
+memories, which their pins face. The floorplan check admits these four
+gates there, by name and for this part alone, so that every memory pin has
+the same short gated net and the same gate delay, which the tap choice below
+relies on. Every other cell in a channel still fails the check, and the
+check reads the routed layout for this part as well as the placement.
+
+The macros ask for 50 ps of hold, and a flip-flop that drives a memory input
+launches in about 35 ps at FF. A memory clock balanced with the flip-flops,
+and then delayed by its gate, would need a hold buffer on each of the 1,078
+timed memory inputs. Each gate's clock is therefore taken from the register
+tree at a level that clocks the memory pin ahead of the flip-flops that
+drive it. The stage starts each gate on the input net of the nearest
+ungated leaf buffer, measures the gate's delay and the mean early arrival of
+the driving flip-flops' clock pins at FF, and moves the gate up the tree to
+the buffer input whose arrival puts the memory pin closest to 30 ps ahead
+of that mean (``memory_clock_lead`` in the part's settings). The stage log
+gives the level, the gate's delay and the planned arrival of each pin. The
+setup of the paths into the memories carries the lead at SS, and the paths
+out of the memories gain it.
+
+Because the sign-off command's skew figure leaves out the memories and the
+clock gates, ``make memory-clocks LAYOUT=lp`` reports each memory pin's
+clock arrival against those of its driving flip-flops, at each corner on the
+routed layout. The flip-flops' tree keeps its target of 30 ps.
+
 Skew figures
 ^^^^^^^^^^^^
 
