@@ -155,7 +155,7 @@ place: detail_place
 # stages from the placed design to the routed one, with the router's hooks
 ROUTE_STAGES := scan_stitch clock_tree global_route detail_route
 .PHONY: $(ROUTE_STAGES)
-ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/memory_gates.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 scan_stitch_INPUT := $(FLOW_DIR)/detail_place.odb constraints/func.sdc
 clock_tree_INPUT := $(FLOW_DIR)/scan_stitch.odb constraints/func.sdc
 global_route_INPUT := $(FLOW_DIR)/clock_tree.odb constraints/func.sdc

@@ -1,6 +1,7 @@
 # Clock trees and the repair behind them
 
 source flow/corners.tcl
+source flow/memory_gates.tcl
 open_corners scan_stitch
 read_constraints
 set_dont_use $dont_use_cells
@@ -10,18 +11,26 @@ set block [ord::get_db_block]
 
 # memories off the clock while the trees are built
 # The tree builder would put the memories on a tree of their own, clocked well before the
-# flip-flops, so their clock pins are taken off and hung on the register tree afterwards.
+# flip-flops, so their clock pins are taken off and hung on the register tree afterwards. Where each
+# memory clock pin has a gate of its own, the gate's clock pin is set aside instead.
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        if {[info exists memory_clock_gates]} {
+            set gate [memory_gate $iterm]
+            lappend memory_gates [list $gate $iterm]
+            [$gate findITerm CLK] disconnect
+            continue
+        }
         if {[[$iterm getNet] getName] ne "core_clk"} { fail "[$inst getName]/[[$iterm getMTerm] getName] is not on core_clk" }
         lappend memory_clocks $iterm
         $iterm disconnect
     }
 }
-puts "Clock tree: [llength $memory_clocks] memory clock pins set aside"
+puts "Clock tree: [llength $memory_clocks] memory clock pins and [llength $memory_gates] memory clock gates set aside"
 
 # trees on M5 estimates
 estimate_parasitics -placement
@@ -59,6 +68,7 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} { fail "the core_clk tree has no ungated leaf" }
 set memory_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+if {[llength $memory_gates]} { hang_memory_gates $memory_gates $leaves }
 
 set memory_buffers {}
 foreach iterm $memory_clocks {

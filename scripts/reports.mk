@@ -99,3 +99,17 @@ $(STAGE_PATHS_REPORTS): $(REPORT_DIR)/stage_paths_$(STAGE_PATHS_STAGE)_%.txt: $(
 
 stage-paths: $(STAGE_PATHS_REPORTS)
 	@for report in $^; do echo; cat $$report; done
+
+# Clock arrival at each memory clock pin against the flip-flops that drive the memory's inputs, in a
+# router session for each corner like the port registers. The sign-off command's skew leaves the
+# memories and the clock gates out.
+MEMORY_CLOCK_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/memory_clocks_$(corner).txt)
+
+.PHONY: memory-clocks
+
+$(MEMORY_CLOCK_REPORTS): $(REPORT_DIR)/memory_clocks_%.txt: $(REPORT_ROUTED) scripts/memory_clocks.tcl \
+    flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call corner_report,memory_clocks,memory-clocks,MEMORY_CLOCKS)
+
+memory-clocks: $(MEMORY_CLOCK_REPORTS)
+	@for report in $^; do echo; cat $$report; done

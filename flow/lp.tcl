@@ -1,0 +1,19 @@
+# Layout settings of the low-power version, read after flow/settings.tcl
+# The part keeps the floorplan, slices and Vt settings of release 1.1 unless set again here.
+
+# pins
+set pin_abstract views/1.1/mmse_detector.lef
+
+# clock trees
+# Each memory clock pin takes its own gate's clock and nothing else. The gate is placed beside the
+# pin and clocked from the register tree at the level that clocks the pin ahead of the flip-flops
+# that drive the memory, by the lead below at FF, so that hold into the memories needs no buffers.
+set memory_clock_gates 1
+set memory_clock_lead 30
+
+# The power memories' pins face the channels between them, so the gates of power_ram0 and power_ram1
+# stand in those channels, the only cells other than buffers and taps that the floorplan check admits
+# there.
+set channel_gates {
+    power_ram0.read_gate.icg power_ram0.write_gate.icg power_ram1.read_gate.icg power_ram1.write_gate.icg
+}
