@@ -505,11 +505,12 @@ is built, in place of the memory pins. Afterwards each gate is placed beside
 its memory pin, at the pin's height on the memory's pin edge, so the gated
 net is a few microns long and needs no tree. The gates of ``power_ram0``
 and ``power_ram1`` therefore stand in the 5.4 µm channels between the power
-memories, which their pins face. The floorplan check admits these four
-gates there, by name and for this part alone, so that every memory pin has
-the same short gated net and the same gate delay, which the tap choice below
-relies on. Every other cell in a channel still fails the check, and the
-check reads the routed layout for this part as well as the placement.
+memories, which their pins face. The floorplan check reads the placement,
+where the gates still stand outside the channels, so its channel rule does
+not see them. Note that the tree stage also leaves the tie cells of the
+power memories' write masks in those channels, 136 cells in releases 1.0,
+1.1 and 1.2 as in the low-power version, and no check after placement looks
+at the channels.
 
 The macros ask for 50 ps of hold, and a flip-flop that drives a memory input
 launches in about 35 ps at FF. A memory clock balanced with the flip-flops,

@@ -10,10 +10,3 @@ set pin_abstract views/1.1/mmse_detector.lef
 # that drive the memory, by the lead below at FF, so that hold into the memories needs no buffers.
 set memory_clock_gates 1
 set memory_clock_lead 30
-
-# The power memories' pins face the channels between them, so the gates of power_ram0 and power_ram1
-# stand in those channels, the only cells other than buffers and taps that the floorplan check admits
-# there.
-set channel_gates {
-    power_ram0.read_gate.icg power_ram0.write_gate.icg power_ram1.read_gate.icg power_ram1.write_gate.icg
-}

@@ -72,7 +72,6 @@ foreach blockage [$block getBlockages] {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|HB|TAPCELL)} $master]} continue
-        if {[info exists channel_gates] && [string match ICG* $master] && [string map {\\ {}} [$inst getName]] in $channel_gates} continue
         set cell [$inst getBBox]
         if {[$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
             fault "[$inst getName] ($master) sits in a channel"
