@@ -395,8 +395,38 @@ grid up to the straps adds to the block's own.
 
 The limit of 2% per rail is the specification's. The drop was taken at the
 power of the workload at TT, 68.6 mW an instance with 1.3 mW of leakage
-(run r12), with the memories at the specification's macro power. The
-memories' part of both figures is therefore an estimate.
+(run r12). The memories' part of both figures is an estimate. Their views
+charge 1.345 pJ on every edge of each of the 16 memory clock pins, whether
+the memory is accessed or not, and the specification's macro power is
+added to that. The table gives the split (run r29).
+
+.. list-table:: Power at TT on the workload (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Grade
+   * - Memory clock pins
+     - 45.7
+     - 48.5
+   * - Specification's macro power
+     - 6.6
+     - 6.6
+   * - Memory leakage and data pins
+     - 1.3
+     - 1.4
+   * - Clock tree
+     - 5.0
+     - 5.3
+   * - Registers
+     - 5.1
+     - 5.4
+   * - Logic
+     - 4.9
+     - 5.3
+   * - Total
+     - 68.6
+     - 72.5
 
 Scan
 ----

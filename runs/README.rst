@@ -300,3 +300,13 @@ placement, without taps and memories.
      - 0
      - 57,235
      - 9,504
+   * - `r29 <r29_power_release_1_1.rst>`_
+     - fe0acb2
+     - power check of release 1.1 and the grade, memory clock pins by access
+     -
+     -
+     -
+     -
+     -
+     - 56,948 and 57,235
+     -

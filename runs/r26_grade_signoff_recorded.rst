@@ -111,6 +111,7 @@ The grade against release 1.1
 The power rises about as the clock does (941 / 888 = 1.06). Of the 72.5 mW,
 56.4 mW is the memories' at the specification's macro power, 5.3 mW the
 clock tree, 5.4 mW the registers and 5.3 mW the logic.
+The split of the memories' 56.4 mW is corrected in r29.
 
 The frozen check compared the grade's DEF with the routed DEF of release
 1.1 and found no change in ports, pins, pin order or outline. Its other
