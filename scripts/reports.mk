@@ -113,3 +113,25 @@ $(MEMORY_CLOCK_REPORTS): $(REPORT_DIR)/memory_clocks_%.txt: $(REPORT_ROUTED) scr
 
 memory-clocks: $(MEMORY_CLOCK_REPORTS)
 	@for report in $^; do echo; cat $$report; done
+
+# The enable paths of the memory clock gates, from the requesting flip-flop to the gate beside the
+# memory, setup at SS in the functional mode, at placement and after the clock trees.
+GATE_ENABLE_STAGES := detail_place clock_tree
+GATE_ENABLE_REPORTS := $(foreach stage,$(GATE_ENABLE_STAGES),$(REPORT_DIR)/gate_enable_paths_$(stage).txt)
+
+.PHONY: gate-enable-paths
+
+$(GATE_ENABLE_REPORTS): $(REPORT_DIR)/gate_enable_paths_%.txt: $(FLOW_DIR)/%.odb scripts/stage_paths.tcl \
+    flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
+	@mkdir -p $(REPORT_DIR)
+	@echo "report gate-enable-paths $*"
+	@STAGE_PATHS_DATABASE=$< STAGE_PATHS_CHECK=setup STAGE_PATHS_CORNER=ss STAGE_PATHS_MODE=func \
+	    STAGE_PATHS_TO='*_gate.icg/ENA' STAGE_PATHS_REPORT=$@ \
+	    $(FLOW_ENV) $(ROUTER) scripts/stage_paths.tcl > $(REPORT_DIR)/gate_enable_paths_$*.log 2>&1; \
+	status=$$?; \
+	grep "^stage_paths: " $(REPORT_DIR)/gate_enable_paths_$*.log; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/gate_enable_paths_$*.log | tail -5; \
+	    echo "gate-enable-paths $* failed"; rm -f $@; exit 1; fi
+
+gate-enable-paths: $(GATE_ENABLE_REPORTS)
+	@for report in $^; do echo; cat $$report; done

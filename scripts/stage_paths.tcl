@@ -25,7 +25,18 @@ if {$routed} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }
-read_corner_constraints
+
+# Before the trees are built the clocks stay ideal, as in the placement stages, since a propagated
+# clock would cross the unbuffered clock nets.
+set tree_built [expr {[llength [[[ord::get_db_block] findNet core_clk] getITerms]] < 100}]
+if {$tree_built} {
+    read_corner_constraints
+} else {
+    set ::clock_tree_built 0
+    with_output_to_variable messages { read_sdc $constraints }
+    puts -nonewline $messages
+    if {[regexp {WARNING STA-} $messages]} { fail "$constraints: a constraint matches nothing or does nothing" }
+}
 
 # the unit of a pin: a lane's instance, else the first level of the hierarchy
 proc unit_of {name} {
@@ -74,8 +85,17 @@ proc path_summary {path_end} {
     list $cells $cell_delay $wire_delay [dict get $vt SL] [dict get $vt L] [dict get $vt R] [join $causes ", "] $start $end
 }
 
-# every end point, worst first
-set ends [find_timing_paths -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+# every end point, worst first, or those that STAGE_PATHS_TO names, each on a line of its own
+set to {}
+set each_end 0
+if {[info exists env(STAGE_PATHS_TO)] && $env(STAGE_PATHS_TO) ne ""} {
+    set pins [get_pins -quiet $env(STAGE_PATHS_TO)]
+    if {![llength $pins]} { fail "$env(STAGE_PATHS_TO) matches no pin" }
+    set to [list -to $pins]
+    set each_end 1
+}
+set ends [find_timing_paths -path_delay $path_delay {*}$to -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+if {$each_end && [llength $ends] != [llength $pins]} { fail "[llength $pins] pins named, [llength $ends] timed" }
 set below_zero 0
 set below_30 0
 set worst_of {}
@@ -84,17 +104,18 @@ foreach path_end $ends {
     if {$slack < 0} { incr below_zero }
     if {$slack < -30} { incr below_30 }
     set unit [unit_of [get_full_name [get_property $path_end endpoint]]]
+    if {$each_end} { set unit [get_full_name [get_property $path_end endpoint]] }
     if {![dict exists $worst_of $unit]} { dict set worst_of $unit $path_end }
 }
 
 # report
 set out [open $report_file w]
-puts $out "# $check at $corner, mode $env(STAGE_PATHS_MODE), [file tail $database], [expr {$routed ? "extracted" : "placement estimate"}]"
+puts $out "# $check at $corner, mode $env(STAGE_PATHS_MODE), [file tail $database], [expr {$routed ? "extracted" : "placement estimate"}], [expr {$tree_built ? "propagated" : "ideal"}] clocks"
 puts $out [format "end points %d, below 0 ps %d, below -30 ps %d" [llength $ends] $below_zero $below_30]
-puts $out [format "%-22s %8s %5s %7s %7s %11s  %-20s %s" unit "slack" cells "cell" wire "SL/L/R" cause "start -> end"]
+puts $out [format "%-30s %8s %5s %7s %7s %11s  %-20s %s" unit "slack" cells "cell" wire "SL/L/R" cause "start -> end"]
 dict for {unit path_end} $worst_of {
     lassign [path_summary $path_end] cells cell_delay wire_delay slvt lvt rvt cause start end
-    puts $out [format "%-22s %8.1f %5d %7.1f %7.1f %11s  %-20s %s -> %s" $unit [get_property $path_end slack] \
+    puts $out [format "%-30s %8.1f %5d %7.1f %7.1f %11s  %-20s %s -> %s" $unit [get_property $path_end slack] \
                    $cells $cell_delay $wire_delay "$slvt/$lvt/$rvt" $cause $start $end]
 }
 close $out
