@@ -32,6 +32,18 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $memory_clocks] memory clock pins and [llength $memory_gates] memory clock gates set aside"
 
+# clock gates in the flavour that the settings name, if any
+if {[info exists clock_gate_vt]} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(ICG.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> stem vt] && $vt ne $clock_gate_vt} {
+            $inst swapMaster [$db findMaster $stem$clock_gate_vt]
+            incr swapped
+        }
+    }
+    puts "Clock tree: $swapped clock gates swapped to $clock_gate_vt"
+}
+
 # trees on M5 estimates
 estimate_parasitics -placement
 set_wire_rc -clock -layer M5

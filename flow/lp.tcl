@@ -10,3 +10,8 @@ set pin_abstract views/1.1/mmse_detector.lef
 # that drive the memory, by the lead below at FF, so that hold into the memories needs no buffers.
 set memory_clock_gates 1
 set memory_clock_lead 30
+
+# Synthesis mixes the flavours of the register clock gates. In SLVT the gates bring the trees' mean
+# insertion delays back to those of release 1.1, to which the SoC balances its port flip-flops: in
+# the first build the fabric_clk tree took 18 ps more at SS.
+set clock_gate_vt SL
