@@ -18,6 +18,8 @@ FLOW_HOOKS := tools/hooks
 SIMULATOR := poppy
 SIMULATOR_SELFTEST := poppy sim --top model_selftest --seed 1 -f
 SIMULATOR_BENCH := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps +define+INTERNAL_CHECKS --top mmse_detector_tb --seed 1 -f
+# the same testbench on a netlist, on the kit's cell models with their timing off
+SIMULATOR_BENCH_GATES := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top mmse_detector_tb --seed 1 -f
 EQUIVALENCE := eqcheck --config
 
 # reference and netlist of a small unit, for the mutant proofs
