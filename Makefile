@@ -66,7 +66,8 @@ else ifeq ($(LAYOUT),lp)
 SYNTH_DIR := $(LP_DIR)/synth
 FLOW_DIR := $(LP_DIR)/flow
 LAYOUT_DIR := $(LP_DIR)
-ROUTED_DIR := $(FLOW_DIR)
+# the routed layout after the hold ECO stage
+ROUTED_DIR := $(LP_DIR)/hold
 LAYOUT_DESIGN := $(LP_DESIGN)
 VIEWS_DIR := views/lp
 SIGNOFF_NAME := $(TOP)_lp
@@ -244,7 +245,8 @@ model-selftest:
 # threads, so the mutants check runs in a sign-off run of its own beside the other bench checks.
 # Two flow steps run at a time: the four-state runs beside synthesis, and the equivalence proof
 # beside the early sign-off run.
-# The bench of the other RTL that a release ships, that of release 1.0 and the grade's, runs alone.
+# The bench of the other RTL that a release ships, that of release 1.0, the grade's and the low-power
+# version's, runs alone.
 .PHONY: ci-flow bench-mutants bench-run bench-releases
 ci:
 	$(MAKE) -j 4 --no-print-directory bench bench-mutants ci-flow bench-releases BENCH_CHECKS=lock,design,bench,coverage
@@ -255,6 +257,7 @@ bench-run: $(LAYOUT_DESIGN)
 bench-releases:
 	$(MAKE) --no-print-directory bench-run LAYOUT=1.0
 	$(MAKE) --no-print-directory bench-run LAYOUT=1125
+	$(MAKE) --no-print-directory bench-run LAYOUT=lp
 
 ci-flow: bench-sim place check-floorplan equivalence early
 
@@ -268,8 +271,12 @@ SIGNOFF_PROJECT_CHECKS ?= check-floorplan check-slices check-vt check-outline ch
 ifneq ($(filter 1125 lp,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-dropin
 endif
+# the low-power version's memory clock gates, which open only in the cycles of an access
+ifeq ($(LAYOUT),lp)
+SIGNOFF_PROJECT_CHECKS += check-gate-activity
+endif
 
-signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) handoff
+signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) $(if $(filter lp,$(LAYOUT)),lp-hold) handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
 	    || failed="$$failed sign-off"; \
@@ -287,12 +294,13 @@ signoff-1.0:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/equivalence \
 	    $(BUILD)/handoff $(BUILD)/checks $(BUILD)/scan-shift $(BUILD)/powerup $(BUILD)/reports \
-	    $(BUILD)/signoff-mutants $(BUILD)/bench-sim $(ECO_DIR)
+	    $(BUILD)/signoff-mutants $(BUILD)/bench-sim $(BUILD)/gate-activity $(ECO_DIR)
 
 FORCE:
 
 include tests/scan/rules.mk
 include tests/powerup/rules.mk
+include tests/gating/rules.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include flow/handoff.mk

@@ -15,7 +15,7 @@ lp-sources: $(LP_DESIGN)
 
 # the part's layout, through the GDS
 lp: lp-sources
-	$(MAKE) --no-print-directory route LAYOUT=lp
+	$(MAKE) --no-print-directory route lp-hold LAYOUT=lp
 
 # sign-off of the part: the layout of release 1.1 that its frozen table starts from, then the part's
 # layout, views, sign-off run and project checks
@@ -25,3 +25,30 @@ signoff-lp: lp-sources
 
 handoff-lp: lp-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=lp
+
+# The hold ECO on the routed database, saved as the routed stage of its own folder. The rules are
+# read with the part's folders alone.
+ifeq ($(LAYOUT),lp)
+.PHONY: lp-hold
+HOLD_ECO_INPUTS := $(FLOW_DIR)/detail_route.odb flow/hold_eco.tcl flow/routed_report.tcl flow/corner_session.tcl \
+    $(ROUTE_COMMON) constraints/func.sdc
+$(ROUTED_DIR)/hold_eco.sum: $(HOLD_ECO_INPUTS) FORCE
+	$(call content_sum,$@,$(HOLD_ECO_INPUTS),$(TOOL_VERSIONS) $(THREADS)$(SUM_GRADE))
+
+$(ROUTED_DIR)/detail_route.odb: $(ROUTED_DIR)/hold_eco.sum
+	@echo "stage hold_eco"
+	@start=$$(date +%s); \
+	HOLD_ECO_START=$(FLOW_DIR)/detail_route.odb HOLD_ECO_FOLDER=$(ROUTED_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
+	    $(ROUTER) flow/hold_eco.tcl > $(ROUTED_DIR)/hold_eco.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(ROUTED_DIR)/hold_eco.log | tail -20; rm -f $@; exit 1; }; \
+	FLOW_FOLDER=$(ROUTED_DIR) FLOW_GRADE=$(GRADE_SETTINGS) $(ROUTER) flow/routed_report.tcl > $(ROUTED_DIR)/report.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(ROUTED_DIR)/report.log | tail -20; rm -f $@; exit 1; }; \
+	echo "hold_eco: $$(( $$(date +%s) - start )) s" | tee $(ROUTED_DIR)/hold_eco.time
+	@grep -E "^(Hold ECO|Route):" $(ROUTED_DIR)/hold_eco.log
+
+$(ROUTED_DIR)/final.gds: $(ROUTED_DIR)/detail_route.odb flow/gds.py
+	$(call stream_gds,$(ROUTED_DIR))
+
+lp-hold: $(ROUTED_DIR)/final.gds
+	@cat $(ROUTED_DIR)/detail_route.timing.txt
+endif

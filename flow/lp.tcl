@@ -15,3 +15,9 @@ set memory_clock_lead 30
 # insertion delays back to those of release 1.1, to which the SoC balances its port flip-flops: in
 # the first build the fabric_clk tree took 18 ps more at SS.
 set clock_gate_vt SL
+
+# routed hold repair
+# The routed layout's hold margin at FF on the inputs from the estimate and sample ports fell to
+# 0.9 ps in sign-off. The ECO stage buffers every hold path with less than this margin, in ps, on
+# the routes' own parasitics.
+set hold_eco_margin 5

@@ -256,6 +256,85 @@ foreach gate [dict keys $opened] {
     fault "clock gate [string map {\\ {}} $gate] has an enable tied to 1 and gates nothing"
 }
 
+# Memory clock gates, in a part that has them (memory_clock_gates in its settings)
+# Each memory clock pin is counted beside the registers. It is gated only when it hangs alone on the
+# output of a clock gate whose clock comes from core_clk and whose test enable is scan_en.
+set memory_clock core_clk
+set memory_test_enable scan_en
+proc port_through_buffers {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [expr {$inverted ? "~[$bterm getName]" : [$bterm getName]}] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master] || [$inst findITerm A] eq "NULL"} {
+            return [string map {\\ {}} [$inst getName]]
+        }
+        if {[regexp {^(INV|CKINV)} $master]} { set inverted [expr {!$inverted}] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+proc memory_gate_fault {iterm} {
+    global memory_clock memory_test_enable
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "is on no net" }
+    set drivers {}
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers $other
+        } elseif {$other ne $iterm} {
+            incr loads
+        }
+    }
+    set net_name [string map {\\ {}} [$net getName]]
+    if {[llength [$net getBTerms]]} { return "is on $net_name, a port's net, not behind a clock gate" }
+    if {[llength $drivers] != 1} { return "is on $net_name, which has [llength $drivers] drivers" }
+    set driver [lindex $drivers 0]
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    set name [string map {\\ {}} [$gate getName]]
+    if {![string match ICG* $master] || [[$driver getMTerm] getName] ne "GCLK"} {
+        return "is driven by $name ($master), not by a clock gate"
+    }
+    if {$loads} { return "shares the output of $name with $loads other pins" }
+    set clock [trace_clock [[$gate findITerm CLK] getNet] 0]
+    if {[dict get $clock error] ne ""} { return "is behind $name, whose clock [dict get $clock error]" }
+    if {[dict get $clock port] ne $memory_clock} {
+        return "is behind $name, whose clock comes from [dict get $clock port], not $memory_clock"
+    }
+    set test [port_through_buffers [[$gate findITerm SE] getNet]]
+    if {$test ne $memory_test_enable} {
+        return "is behind $name, whose test enable comes from [expr {$test eq "" ? "nothing" : $test}], not $memory_test_enable"
+    }
+    set enable [constant_of [[$gate findITerm ENA] getNet] 0]
+    if {$enable ne ""} { return "is behind $name, whose enable is tied to $enable" }
+    return ""
+}
+set memory_pins 0
+set memory_gated 0
+if {[info exists memory_clock_gates]} {
+    foreach iterm $memories {
+        set pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        incr memory_pins
+        set problem [memory_gate_fault $iterm]
+        if {$problem ne ""} {
+            fault "memory clock pin $pin $problem"
+            continue
+        }
+        incr memory_gated
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        puts "clock_gating: memory clock pin $pin behind [string map {\\ {}} [$gate getName]]"
+    }
+    if {$memory_pins == 0} { stop "no memory clock pins in $routed_def, which has memory clock gates" }
+}
+
 # report by unit
 puts [format "clock_gating: %-20s %-10s %9s %7s %8s %10s" unit clock registers gated share "unit gate"]
 set total 0
@@ -268,10 +347,16 @@ foreach unit [lsort -index 0 [dict keys $units]] {
     puts [format "clock_gating: %-20s %-10s %9d %7d %7.2f%% %10d" [lindex $unit 0] $clock $count $unit_gated \
               [expr {100.0 * $unit_gated / $count}] $behind_unit_gate]
 }
+if {[info exists memory_clock_gates]} {
+    incr total $memory_pins
+    incr gated $memory_gated
+    puts [format "clock_gating: %-20s %-10s %9d %7d %7.2f%% %10d" "memory clock pins" $memory_clock $memory_pins \
+              $memory_gated [expr {100.0 * $memory_gated / $memory_pins}] 0]
+}
 set share [expr {double($gated) / $total}]
 puts [format "clock_gating: %-20s %-10s %9d %7d %7.2f%%" total "" $total $gated [expr {100 * $share}]]
 
-# trace the memories' clocks, which are not counted
+# trace the memories' clocks, counted above only where they have gates of their own
 set memory_ports {}
 foreach iterm $memories {
     set result [trace_clock [$iterm getNet] 0]
@@ -286,7 +371,8 @@ foreach iterm $memories {
 }
 dict for {kind pins} $memory_ports {
     set instances [lsort -unique [lmap pin $pins { lindex [split $pin /] 0 }]]
-    puts "clock_gating: memories [llength $instances] with [llength $pins] clock pins $kind, not counted"
+    puts "clock_gating: memories [llength $instances] with [llength $pins] clock pins $kind,\
+          [expr {[info exists memory_clock_gates] ? "counted" : "not counted"}]"
 }
 
 # hold the ungated registers to the table

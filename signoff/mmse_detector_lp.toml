@@ -5,8 +5,8 @@ design = "build/lp/src/design.json"
 
 [files]
 synth = "build/lp/synth/mmse_detector.v"
-def = "build/lp/flow/final.def"
-gds = "build/lp/flow/final.gds"
+def = "build/lp/hold/final.def"
+gds = "build/lp/hold/final.gds"
 
 # the constraints of release 1.1 as they stand
 [[mode]]
@@ -47,6 +47,20 @@ input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# The workload with a monitor on every memory clock pin. A memory clock gate that opens without an
+# access leaves the design working and the bench passing, so this bench fails on an edge without an
+# access, on an access without an edge, and on more accesses than the workload's table allows, which
+# is how an enable held high shows.
+[[extra_bench]]
+top = "mmse_detector_tb"
+files = [
+    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
+    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
+    "build/lp/src/tb/mmse_detector_tb.sv", "tests/gating/gate_activity.sv",
+]
+plusargs = ["+test=workload +gate_activity_budget=tests/gating/workload_accesses.txt"]
+timescale = "1ns/1ps"
 
 # the part's sources without the RTL patch of release 1.1, which the core reset runs must catch
 [[fault]]
@@ -94,31 +108,82 @@ needs = ["build/lp/flow/detail_place.def"]
 
 [[fault]]
 name = "moved_slice_register"
-build = "python3 tests/faults/move_slice_register.py --def build/lp/flow/detail_route.def"
+build = "python3 tests/faults/move_slice_register.py --def build/lp/hold/detail_route.def"
 command = "make check-slices-only LAYOUT=lp"
 says = "um from its site"
-needs = ["build/lp/flow/slices.def", "build/lp/flow/detail_route.def"]
+needs = ["build/lp/flow/slices.def", "build/lp/hold/detail_route.def"]
 
 [[fault]]
 name = "slvt_swap"
-build = "python3 tests/faults/swap_to_slvt.py --def build/lp/flow/detail_route.def"
+build = "python3 tests/faults/swap_to_slvt.py --def build/lp/hold/detail_route.def"
 command = "make check-vt-only LAYOUT=lp"
 says = "is over 35%"
-needs = ["build/lp/flow/detail_route.def"]
+needs = ["build/lp/hold/detail_route.def"]
 
 [[fault]]
 name = "stretched_outline"
-build = "python3 tests/faults/stretch_outline.py --def build/lp/flow/detail_route.def"
+build = "python3 tests/faults/stretch_outline.py --def build/lp/hold/detail_route.def"
 command = "make check-outline-only LAYOUT=lp"
 says = "is not 3:2"
-needs = ["build/lp/flow/floorplan.def", "build/lp/flow/detail_route.def"]
+needs = ["build/lp/flow/floorplan.def", "build/lp/hold/detail_route.def"]
 
 [[fault]]
 name = "bypassed_clock_gate"
-build = "python3 tests/faults/bypass_clock_gate.py --def build/lp/flow/detail_route.def"
+build = "python3 tests/faults/bypass_clock_gate.py --def build/lp/hold/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=lp"
 says = "is ungated and not listed"
-needs = ["build/lp/flow/detail_route.def"]
+needs = ["build/lp/hold/detail_route.def"]
+
+[[fault]]
+name = "ungated_memory_clock"
+build = "python3 tests/faults/ungate_memory_clock.py --def build/lp/hold/detail_route.def"
+command = "make check-clock-gating-only LAYOUT=lp"
+says = "FAIL memory clock pin staging_ram0.macro/rclk"
+needs = ["build/lp/hold/detail_route.def"]
+
+# the gate activity runs, each memory clock gate held to the accesses of its pin on the workload
+[[fault]]
+name = "memory_gate_open_rtl"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/memory_gate_open.patch"
+command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=rtl"
+says = "gram_ram.macro/wclk: an edge without an access"
+needs = ["build/lp/src/design.json"]
+
+[[fault]]
+name = "memory_gate_shut_rtl"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/memory_gate_shut.patch"
+command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=rtl"
+says = "estimate_ram0.macro/clk: an access without an edge"
+needs = ["build/lp/src/design.json"]
+
+[[fault]]
+name = "memory_gate_open_netlist"
+build = "python3 tests/faults/tie_memory_gate.py --netlist build/lp/handoff/mmse_detector.v --gate staging_ram0.read_gate.icg --enable 1"
+command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=netlist"
+says = "staging_ram0.macro/rclk: an edge without an access"
+needs = ["build/lp/handoff/mmse_detector.v", "build/lp/src/design.json"]
+
+[[fault]]
+name = "memory_gate_shut_netlist"
+build = "python3 tests/faults/tie_memory_gate.py --netlist build/lp/handoff/mmse_detector.v --gate staging_ram0.read_gate.icg --enable 0"
+command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=netlist"
+says = "staging_ram0.macro/rclk: an access without an edge"
+needs = ["build/lp/handoff/mmse_detector.v", "build/lp/src/design.json"]
+
+[[fault]]
+name = "estimate_enable_held"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/estimate_enable_held.patch"
+command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=rtl"
+says = "accesses, over the 4848 of the access table"
+needs = ["build/lp/src/design.json"]
+
+# the part's sources without its own RTL patch, whose memory clocks rise in every cycle
+[[fault]]
+name = "lp_rtl_reverted"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch"
+command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=rtl"
+says = "16 of 16 memory clock pins fail"
+needs = ["build/lp/src/design.json"]
 
 # committed hand-off views of the part, equal to those that 'make handoff-lp' builds
 [[rebuilt]]

@@ -1,0 +1,17 @@
+# Timing of a routed stage at every corner
+
+source flow/corners.tcl
+
+# the routed database of the stage folder, on its own parasitics
+open_corners detail_route
+read_built_constraints
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_corners detail_route
+
+# markers left by the router
+set in [open $stage_folder/detail_route.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $in]]
+close $in
+set out [open $stage_folder/detail_route.timing.txt a]
+puts $out "router: $markers rule violations"
+close $out
