@@ -329,3 +329,103 @@ or check named here passed on the grade's build (runs r25 and r26).
        abstract, supply straps included, with that of release 1.1.
      - ``make check-dropin LAYOUT=1125``; the fault moved_supply_strap
        (r26)
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (the low-power version) lists findings 1 to 4
+below, each with its failing case and the fix that the release carries.
+Findings 5 to 7 are not in the plan's review. They come from the part's
+floorplan check, from the read-back of the grade's Liberty view and from
+the part's first whole sign-off run. The
+runs named here are the part's layouts with their reports (r30) and its
+hold repair and recorded sign-off run (r31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A memory clock pin balanced with the flip-flops and then delayed by
+       its gate is clocked after the flip-flops that drive the memory. It
+       misses the memories' 50 ps hold by 23 to 50 ps at FF, so the layout
+       fills with hold buffers.
+     - medium
+     - The tree stage clocks each memory pin ahead of the flip-flops that
+       drive it by a stated lead, 30 ps at FF, taken from the register
+       tree at the level that gives it, and ``make memory-clocks`` reports
+       each pin's lead. A build with the gates on the leaf buffers' inputs
+       had 6,086 hold buffers and the memory pins 9 to 30 ps behind their
+       drivers. With the lead the first build had 2,808 and a later one
+       1,821, and the signed-off layout 2,107 after its hold repair
+       (release 1.1: 4,835).
+     - ``make memory-clocks LAYOUT=lp`` and the hold buffer count (r30),
+       the sign-off hold (r31)
+   * - 2
+     - A clock tree built afresh moves the mean insertion delays to which
+       the port budgets and the SoC's clock balance refer, so an SoC
+       balanced for release 1.1 loses the difference from its budgets.
+     - high
+     - The mean insertion delay of each clock stays within 10 ps of
+       release 1.1's at each corner. The first build had fabric_clk 18 ps
+       late at SS. Swapping the register clock gates to SLVT before the
+       tree was built brought it back.
+     - ``make port-clocks LAYOUT=lp`` (r30, r31)
+   * - 3
+     - The gates beside power_ram0 and power_ram1 stand in the channels
+       between the power memories, which the floorplan check keeps to
+       buffers and taps.
+     - low
+     - The gates stand there after the tree stage, which places each gate
+       beside its memory pin. The floorplan check reads the placement,
+       before the gates are moved, so it needs no exception (floorplan
+       document, Memory clocks of the low-power version).
+     - the floorplan check (r30, r31)
+   * - 4
+     - The staging memories are read in 88.6% of the cycles, and the
+       coefficient memory with them, so the gates leave about 10 mW on the
+       memory clock pins.
+     - low
+     - None in this release, which changes the memory clocks alone. Of
+       the 10.1 mW left, 7.6 mW is on those three read pins, and the
+       33.0 mW that the gates leave of release 1.1's power is within the
+       goal of 40 mW.
+     - r29; the power goal, 32.8 mW (r31)
+   * - 5
+     - The floorplan check reads the placement, so it never sees the
+       memory gates that the tree stage places in the power memories'
+       channels, nor the 136 tie cells of the power memories' write masks
+       that stand there in every release.
+     - low
+     - None. The floorplan document says what stands in the channels
+       after the tree stage, and no check after placement looks at them.
+     - not covered
+   * - 6
+     - The grade's Liberty view fails the read-back tolerance of 10 ps on
+       the ``layer_*`` outputs by about 14 ps.
+     - low
+     - None in the view writer. The cause is the timer's CRPR credit in
+       the netlist timing, 13.5 ps. The port budgets count from a
+       reference pin inside the block, chosen at the mean clock arrival,
+       and the registers that launch ``layer_*`` share clock buffers with
+       it. A Liberty timing model has no such pin and cannot hold that
+       credit, while its arcs match the netlist within 0.5 ps. In release
+       1.1 the shared part gave 7.4 ps, within the tolerance. The miss
+       stays listed in the README with this cause.
+     - ``make handoff-readback LAYOUT=1125`` (r26), the cause in r31; the
+       low-power version's views read back within 9.0 ps (r31)
+   * - 7
+     - The first whole run of the low-power version passed hold at FF by
+       0.9 ps, on the inputs from the estimate and sample ports. The tree
+       stage repairs hold with three corners loaded, where the timer's FF
+       figures are not those of FF alone.
+     - medium
+     - A hold ECO stage on the routed layout repairs hold below 5 ps with
+       FF loaded alone and routes only the changed nets: 286 buffers, hold
+       +8.4 ps in sign-off.
+     - ``make lp-hold LAYOUT=lp`` and the sign-off hold (r31)

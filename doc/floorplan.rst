@@ -450,7 +450,7 @@ Clock trees
 Both clocks enter at the south edge on M5. From each port the tree runs a
 trunk north into the middle band, where the lane and FMA slices and most
 memories are, and ends in leaf buffers of one family, without inverters.
-The skew of the tree is held to 30 ps. Clock wires are estimated with the
+The tree's target skew is 30 ps. Clock wires are estimated with the
 values of M5 (19 Ω/µm, against the platform's clock estimate of 51 Ω/µm),
 which is where the trunks run. Trunk nets, those that reach no register,
 are routed on M4 to M7, and leaf nets on M2 to M7 with the signals.
@@ -490,15 +490,31 @@ The memories have a typical view only, which serves all three corners.
 Registers on port paths must lie within 30 ps of the mean arrival of their
 clock.
 
+The tree of release 1.0 meets its target of 30 ps, but those of the grade
+and of the low-power version miss it. The skew is the spread of the clock
+latency over all flip-flops of a clock (Skew figures). Nearly every
+flip-flop passes one or two levels of clock gates on its way from the port
+(its unit's gate, a register-enable gate that synthesis inferred, or
+both), with LVT and SLVT gates mixed. Below each gate the tree builder
+balances the gated branch on its own, so the branches end at latencies
+that the builder does not match with each other. Release 1.0's tree happened to
+give 26.8 ps at SS, the grade's gives 33.1 ps and the builds of the
+low-power version 35 to 38 ps. On the low-power version the tree
+builder's skew bound set to 20 and to 12 ps gave 42.6 and 42.3 ps (run r30), so a
+tighter bound does not mend it. The README lists the miss of each part.
+The port registers, which the budgets depend on, have a limit of their
+own, 30 ps from the mean arrival, which the grade meets with 13.2 ps.
+
 Memory clocks of the low-power version
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 In the low-power version of release 1.3 each of the 16 memory clock pins
-has a clock gate of its own in the memory wrapper, and the rule above is
-replaced: each memory clock pin takes its own gate's clock and nothing
-else, and no other load shares a memory gate. The clock gate cell is the
-project's ``ICGx4``, enabled by the registered request that the memory
-samples at the same edge.
+has a clock gate of its own in the memory wrapper, an
+``ICGx4_ASAP7_75t_L`` enabled by the registered request that the memory
+samples at the same edge (specification, The low-power version). There
+the memories do take a gated clock, but only from their own gates: each
+memory clock pin takes its own gate's clock and nothing else, no other
+load shares a memory gate, and no memory gets a ``BUFx12f``.
 
 The tree stage takes the 16 gates' clock pins off core_clk before the tree
 is built, in place of the memory pins. Afterwards each gate is placed beside
@@ -506,11 +522,10 @@ its memory pin, at the pin's height on the memory's pin edge, so the gated
 net is a few microns long and needs no tree. The gates of ``power_ram0``
 and ``power_ram1`` therefore stand in the 5.4 µm channels between the power
 memories, which their pins face. The floorplan check reads the placement,
-where the gates still stand outside the channels, so its channel rule does
-not see them. Note that the tree stage also leaves the tie cells of the
-power memories' write masks in those channels, 136 cells in releases 1.0,
-1.1 and 1.2 as in the low-power version, and no check after placement looks
-at the channels.
+before the gates are moved there, so its channel rule never sees them.
+After the tree stage the same channels also hold the 136 tie cells of the
+power memories' write masks, in releases 1.0, 1.1 and 1.2 as in the
+low-power version, and no check after placement looks at the channels.
 
 The macros ask for 50 ps of hold, and a flip-flop that drives a memory input
 launches in about 35 ps at FF. A memory clock balanced with the flip-flops,
@@ -518,18 +533,20 @@ and then delayed by its gate, would need a hold buffer on each of the 1,078
 timed memory inputs. Each gate's clock is therefore taken from the register
 tree at a level that clocks the memory pin ahead of the flip-flops that
 drive it. The stage starts each gate on the input net of the nearest
-ungated leaf buffer, measures the gate's delay and the mean early arrival of
-the driving flip-flops' clock pins at FF, and moves the gate up the tree to
-the buffer input whose arrival puts the memory pin closest to 30 ps ahead
-of that mean (``memory_clock_lead`` in the part's settings). The stage log
-gives the level, the gate's delay and the planned arrival of each pin. The
-setup of the paths into the memories carries the lead at SS, and the paths
-out of the memories gain it.
+ungated leaf buffer, and measures at FF the gate's delay and the mean early
+arrival at the clock pins of the flip-flops that drive the memory. It then
+moves the gate up the tree to the buffer input whose arrival puts the
+memory pin closest to 30 ps ahead of that mean (``memory_clock_lead`` in
+the part's settings). The stage log gives the level, the gate's delay and
+the planned arrival of each pin. Paths into the memories lose the lead
+from their setup slack at SS, and paths out of the memories gain it.
 
-Because the sign-off command's skew figure leaves out the memories and the
-clock gates, ``make memory-clocks LAYOUT=lp`` reports each memory pin's
-clock arrival against those of its driving flip-flops, at each corner on the
-routed layout. The flip-flops' tree keeps its target of 30 ps.
+The sign-off command's skew figure leaves out the memories and the clock
+gates, so ``make memory-clocks LAYOUT=lp`` reports each memory pin's clock
+latency against the mean latency of the flip-flops that drive the memory,
+and the lead between them, at SS, TT and FF on the routed layout. The
+flip-flops' tree keeps its target of 30 ps, which the part misses as the
+grade does (see above).
 
 Skew figures
 ^^^^^^^^^^^^

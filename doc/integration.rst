@@ -618,3 +618,78 @@ your grid within the 2% limit. Its scan chains are listed in
 ``build/1125/flow/scan_chains.txt``, in the same form as those of release
 1.1, but they hold other flip-flops in another order, so scan patterns
 must be generated from the grade's own netlist.
+
+The low-power version
+---------------------
+
+Release 1.3 adds a low-power version of the 941 ps part. Each of its 16
+memory clock pins takes its clock through a gate of its own, which passes
+only the edges at which that memory port is accessed (specification, The
+low-power version). Nothing else changes at the pins, and the part is a
+drop-in for release 1.1. Its outline, pins, pin order and
+supply straps are those of release 1.1 (``make check-dropin LAYOUT=lp``
+compares its abstract with ``views/1.1``), and so are its ports, period,
+port budgets, modes, scan ports and function. It takes the same 10,022
+cycles a PRB on the workload, cycle for cycle as release 1.1. Inside the
+outline it is a new layout, with its own netlist, placement, clock tree,
+scan chains and grid wiring, so its views are its own, in ``views/lp``,
+and ``make handoff-lp`` writes all of them into ``build/lp/handoff``.
+
+The port budgets and the other timing of the port tables above hold for
+the part unchanged, each core scan port with 470 ps in functional use.
+The budgets count from the block's mean clock arrival, and the part's
+tree is built so that the mean insertion delay of each clock stays within
+10 ps of release 1.1's at every corner. You can therefore keep the balance
+that you set for release 1.1. The table gives the part's figures as
+measured by ``make port-clocks LAYOUT=lp`` on its routed layout (run r30).
+
+.. list-table:: Mean insertion delay of the low-power version (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Part
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - release 1.1
+     - 207.7
+     - 157.9
+     - 130.8
+   * - core_clk
+     - low-power version
+     - 211.0
+     - 161.9
+     - 135.7
+   * - fabric_clk
+     - release 1.1
+     - 71.7
+     - 54.1
+     - 44.5
+   * - fabric_clk
+     - low-power version
+     - 72.7
+     - 55.1
+     - 45.5
+
+The part takes 32.8 mW at TT on the workload, against 68.6 mW for release
+1.1, with the gates' own power and the specification's macro power
+included (run r31). The memory views still charge 1.345 pJ on each edge of
+a clock pin, but the pins now see only the accessed edges, and the
+memories take 18.0 mW in place of 53.7 mW. The static drop, taken at that
+power, is 0.68% on VDD and 0.63% on VSS (release 1.1: 1.29% and 1.48%),
+so a grid that held release 1.1 within the 2% limit holds the part too.
+
+The layout has 2,107 hold buffers where release 1.1 has 4,835, because
+each memory clock pin is clocked ahead of the flip-flops that drive the
+memory (floorplan document, Memory clocks of the low-power version). Its
+hold margin at FF is 8.4 ps after a hold repair on the routed layout
+(run r31).
+
+The flow stitches the part's scan chains afresh from its placement, 48
+chains of at most 300 flip-flops with the fabric_clk chain last, as in
+release 1.1. They are listed in ``build/lp/flow/scan_chains.txt`` and hold
+other flip-flops in another order than release 1.1's chains, so scan
+patterns must be generated from the part's own netlist. Shift the chains
+as for release 1.1. The memory gates take ``scan_en`` as their test
+enable, so each memory takes every shift edge as before.

@@ -799,3 +799,177 @@ mode the grade bounds the core reset and the crossings to one shift period
 (10 ns), because the tester holds core_rst_n still while the chains shift
 at 100 MHz and no shift captures data that crosses between the clocks.
 Release 1.1 keeps its functional period for those bounds in shift mode.
+
+The low-power version
+---------------------
+
+Release 1.3 adds a low-power version of the 941 ps part. It has the
+function, ports, memories, period, modes, scan ports, outline, pins and
+supply pins of release 1.1. Only the memories' clocks differ: each of the
+16 memory clock pins takes its clock through a gate of its own, which
+passes the edges at which that memory port is accessed and no other. The
+RTL is that of release 1.1 with one more patch on the memory wrappers
+(``lp/rtl.patch``), and the part is synthesized, placed and routed afresh
+at 941 ps.
+
+The memories' timing views charge 1.345 pJ on every edge of each clock
+pin, whether the memory is enabled or not, so each pin costs 2.859 mW at
+941 ps. Of the 68.6 mW that release 1.1 takes at TT on the workload,
+45.7 mW is on these 16 pins (run r29). Most ports are accessed in a small
+share of the cycles (table below), and gates that pass only the accessed
+edges take 35.7 mW off. That leaves 10.1 mW on the pins, 7.6 mW of it on
+the read pins of the two staging memories and of the coefficient memory,
+which the data phase reads in 88.6% of the cycles. Release 1.1 less the
+35.7 mW gives 33.0 mW, before the gates' own power.
+
+.. list-table:: Targets of the low-power version
+   :header-rows: 1
+
+   * - Target
+     - Low-power version
+     - Release 1.1
+   * - core_clk period, functional mode
+     - 941 ps
+     - 941 ps
+   * - Power at TT on the workload, with the macro power of the limits
+     - at most 40 mW, a goal of the part's limits
+     - none (68.6 mW measured)
+   * - Cycles a PRB on the workload (bench_prb_cycles)
+     - at most 10,400
+     - at most 10,400
+   * - Every other target
+     - as release 1.1
+     -
+
+The gates change no cycle of the schedule. On the workload the testbench
+measures 10,022 cycles a PRB, and the run is cycle for cycle that of
+release 1.1.
+
+Memory clock gates
+^^^^^^^^^^^^^^^^^^
+
+Each gate is an ``ICGx4_ASAP7_75t_L`` in the memory wrapper, through the
+``clock_gate`` module (instance ``icg``). Its clock is core_clk, its
+enable is the registered request that the memory samples at the same
+edge (``ren_in``, ``wen_in`` or ``ce_in``), and its test enable is
+scan_en. The gate's latch takes the enable while the clock is low, so the
+memory pin sees a rising edge at the edges at which the memory is enabled
+and at no other. The memory takes the same accesses as in release 1.1.
+Each register file has a ``read_gate`` on ``rclk`` and a ``write_gate``
+on ``wclk``. An estimate memory has one ``macro_gate`` on ``clk``, whose
+enable is the wrapper's own ``enable_q``, the OR of the writer's and the
+lane sequencer's requests registered once more.
+
+.. list-table:: Memory clock gates and their enables
+   :header-rows: 1
+
+   * - Memory
+     - Pin
+     - Gate
+     - Enable, the register in the RTL
+     - Cycles accessed on the workload (run r29)
+   * - estimate_ram0
+     - clk
+     - ``macro_gate``
+     - ``estimate_ram0.enable_q``, from ``u_writer.row_enable_q[0]`` and
+       ``u_sequencer.estimate_read_enable_q[0]``
+     - 4.91%
+   * - estimate_ram1
+     - clk
+     - ``macro_gate``
+     - ``estimate_ram1.enable_q``, from ``u_writer.row_enable_q[1]`` and
+       ``u_sequencer.estimate_read_enable_q[1]``
+     - 3.56%
+   * - staging_ram0, staging_ram1
+     - rclk
+     - ``read_gate``
+     - ``u_sequencer.staging_read_enable_q``
+     - 88.62%
+   * - staging_ram0, staging_ram1
+     - wclk
+     - ``write_gate``
+     - ``u_capture.write_enable_q``
+     - 27.99%
+   * - power_ram0 to power_ram2
+     - rclk
+     - ``read_gate``
+     - ``u_power.read_enable_q``
+     - 1.55%
+   * - power_ram0 to power_ram2
+     - wclk
+     - ``write_gate``
+     - ``u_power.write_enable_q``
+     - 0.78%
+   * - gram_ram
+     - rclk
+     - ``read_gate``
+     - ``u_inverse.read_enable_q``, which also carries the lanes' reads
+       of G⁻¹ rows
+     - 9.57%
+   * - gram_ram
+     - wclk
+     - ``write_gate``
+     - ``u_inverse.write_enable_q``
+     - 4.19%
+   * - coefficient_ram
+     - rclk
+     - ``read_gate``
+     - ``u_sequencer.coefficient_read_enable_q``
+     - 88.62%
+   * - coefficient_ram
+     - wclk
+     - ``write_gate``
+     - ``u_coefficient_scale.valid_q[2]``
+     - 0.62%
+
+The memory gates are not unit gates. A memory's gates serve its ports
+alone, whichever unit makes the request. The floor of gated registers
+above counts registers only, and for this part the clock-gating check also
+counts the 16 memory clock pins and requires each behind a gate of its
+own. The wrappers' own request registers stay on the free core clock, as
+the table of registers that stay ungated gives them.
+
+.. list-table:: Memory clock gates in use and in test
+   :header-rows: 1
+
+   * - Operation
+     - scan_en, scan_mode
+     - Memory clock pins
+   * - functional
+     - 0, 0
+     - an edge at each cycle whose registered request is 1
+   * - shift
+     - 1, 1
+     - every gate open, so each memory takes every edge of the shift
+       clock, as in release 1.1
+   * - capture
+     - 0, 1
+     - each gate follows its enable, so a memory takes the capture edge
+       only if its request flip-flop holds 1 from the shifted pattern
+
+In shift the request flip-flops are on the chains, so the memories take
+whatever requests shift through them, and a shift can write the memories,
+in release 1.1 as here.
+
+A core reset clears the request registers with every other core register,
+one edge after the handshake flip-flops (Clocks, resets and modes), and
+the unit gates stay open during the reset so that the clear reaches
+them. A request registered before that edge is still served, since the
+memory samples it at the edge at which the register clears. From the next
+edge on, every register file's gates stay shut until the reset ends. The
+estimate memories' ``enable_q`` has no reset. It follows the requests of
+the writer and the lane sequencer one edge later, so it falls one edge
+after them, and an estimate memory can take one edge more than a register
+file. No memory takes an edge after that while the reset lasts, and every
+memory keeps its contents.
+
+A fabric reset alone leaves the core running, and the memory gates go on
+following their requests.
+
+From power-up until the first core reset, the request registers,
+``enable_q`` included, hold unknown values, and so do the gates' latches.
+A memory may then take an edge or not, with unknown inputs. Release 1.1
+took every edge with the same unknown requests. The first core reset
+shuts the gates as above, and nothing written before it is used after it,
+because every memory word is written before its value is used and the
+totals-valid flag restarts the power totals.

@@ -310,3 +310,23 @@ placement, without taps and memories.
      -
      - 56,948 and 57,235
      -
+   * - `r30 <r30_lp_memory_clocks.rst>`_
+     - ece7b5d, 917e95f
+     - low-power version routed, memory clock leads, insertion delay and skew
+     - +8.6 (routed, flow)
+     - 0
+     - +7.5 at FF (flow)
+     - 0
+     - 0
+     - 53,229 after the trees
+     - 9,125 after the trees
+   * - `r31 <r31_lp_signoff_recorded.rst>`_
+     - 94f9449
+     - hold ECO and whole sign-off of the low-power version, SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +8.4 at FF
+     - 0
+     - 0
+     - 54,083
+     - 9,184

@@ -45,3 +45,18 @@ mmse_detector_eco,setup_slack_ns,0.018716
 mmse_detector_eco,synth_cells,48154
 mmse_detector_eco,timed_endpoints,56201
 mmse_detector_eco,wire_length_um,385570
+mmse_detector_lp,bench_prb_cycles,10022
+mmse_detector_lp,bench_prb_cycles_mixed,10022
+mmse_detector_lp,cell_area_um2,9184.1
+mmse_detector_lp,core_area_um2,25604.4
+mmse_detector_lp,die_area_um2,27035.8
+mmse_detector_lp,excepted_endpoints,498
+mmse_detector_lp,exceptions,16
+mmse_detector_lp,hold_slack_ns,0.008447
+mmse_detector_lp,max_delays_ns,0.941
+mmse_detector_lp,period_ns,0.941
+mmse_detector_lp,power_mw,32.8471
+mmse_detector_lp,setup_slack_ns,0.017372
+mmse_detector_lp,synth_cells,48234
+mmse_detector_lp,timed_endpoints,56229
+mmse_detector_lp,wire_length_um,381067
