@@ -330,3 +330,23 @@ placement, without taps and memories.
      - 0
      - 54,083
      - 9,184
+   * - `r32 <r32_release_make_signoff_lp.rst>`_
+     - efb9f8b
+     - make signoff-lp from a clean checkout, SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +8.4 at FF
+     - 0
+     - 0
+     - 54,083
+     - 9,184
+   * - `r33 <r33_release_lp.rst>`_
+     - efb9f8b
+     - release run of the low-power version, SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +8.4 at FF
+     - 0
+     - 0
+     - 54,083
+     - 9,184

@@ -138,6 +138,19 @@ gated branch on its own, so such stacks add up. A tighter skew bound made
 it worse, as did a tree of strong buffers only, and the gates' flavour
 left it as it was. The miss is listed with the part.
 
+Releases 1.0, 1.1 and 1.2 rebuilt
+---------------------------------
+
+The tree stage's script changed twice for the part (ece7b5d, 917e95f), and
+the stages after placement now also sum ``flow/memory_gates.tcl``. After
+each change ``make route LAYOUT=1.0``, ``make eco LAYOUT=1.1`` and ``make
+grade`` ran the changed stages again, and the three routed DEFs came out
+byte for byte as in r25 and r27::
+
+   e98faaf79cd6bfc806ddd102bf4169d6dd96fc9fc00ed58943fdb7fc973e7643  build/flow/final.def
+   5bbae77683db7d6bec3320df1076cf9fd53cc27fd1c82bcbc848021149f53e8e  build/eco/flow/final.def
+   e1eb0f9b79f3c5af6e1a9467da2a61a4dd2485719e971edb4bb2262728477db6  build/1125/flow/final.def
+
 Not run
 -------
 
