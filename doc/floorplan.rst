@@ -509,9 +509,10 @@ Memory clocks of the low-power version
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 In the low-power version of release 1.3 each of the 16 memory clock pins
-has a clock gate of its own in the memory wrapper, an
-``ICGx4_ASAP7_75t_L`` enabled by the registered request that the memory
-samples at the same edge (specification, The low-power version). There
+has a clock gate of its own in the memory wrapper, an ``ICGx4`` enabled by
+the registered request that the memory samples at the same edge
+(specification, The low-power version). The RTL instantiates the LVT cell,
+and the tree stage swaps it to SLVT with the other clock gates. There
 the memories do take a gated clock, but only from their own gates: each
 memory clock pin takes its own gate's clock and nothing else, no other
 load shares a memory gate, and no memory gets a ``BUFx12f``.

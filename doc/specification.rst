@@ -848,11 +848,11 @@ release 1.1.
 Memory clock gates
 ^^^^^^^^^^^^^^^^^^
 
-Each gate is an ``ICGx4_ASAP7_75t_L`` in the memory wrapper, through the
-``clock_gate`` module (instance ``icg``). Its clock is core_clk, its
-enable is the registered request that the memory samples at the same
-edge (``ren_in``, ``wen_in`` or ``ce_in``), and its test enable is
-scan_en. The gate's latch takes the enable while the clock is low, so the
+Each gate is an ``ICGx4`` clock gate cell in the memory wrapper, through
+the ``clock_gate`` module (instance ``icg``), in SLVT in the layout. Its
+clock is core_clk, its enable is the registered request that the memory
+samples at the same edge (``ren_in``, ``wen_in`` or ``ce_in``), and its
+test enable is scan_en. The gate's latch takes the enable while the clock is low, so the
 memory pin sees a rising edge at the edges at which the memory is enabled
 and at no other. The memory takes the same accesses as in release 1.1.
 Each register file has a ``read_gate`` on ``rclk`` and a ``write_gate``
