@@ -923,10 +923,10 @@ lane sequencer's requests registered once more.
      - 0.62%
 
 The memory gates are not unit gates. A memory's gates serve its ports
-alone, whichever unit makes the request. The floor of gated registers
-above counts registers only, and for this part the clock-gating check also
-counts the 16 memory clock pins and requires each behind a gate of its
-own. The wrappers' own request registers stay on the free core clock, as
+alone, whichever unit makes the request. For this part the clock-gating
+check counts the 16 memory clock pins beside the registers, on a row of
+their own and in the total that the floor above bounds, and requires each
+pin behind a gate of its own. The wrappers' own request registers stay on the free core clock, as
 the table of registers that stay ungated gives them.
 
 .. list-table:: Memory clock gates in use and in test
