@@ -192,6 +192,13 @@ The memories' figures above are their views' power alone, and the
 specification's macro power of 6.6 mW comes on top in the total. The
 staging and coefficient memories' read pins keep 7.6 mW, as r29 gave.
 
+The testbench's runs in the four-state simulator, with the checks from
+inside the RTL that name the memory wrappers' ports (``make bench-sim
+LAYOUT=lp``, after c93db98), passed all 12 on the part's RTL::
+
+   internal checks: both ports in one cycle: gram_ram 416, staging 5793, coefficient_ram 10, power 47
+   bench: 12 passed, 0 failed
+
 Views
 -----
 
