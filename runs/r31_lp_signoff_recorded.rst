@@ -236,6 +236,24 @@ Not run or not judged
 ---------------------
 
 The clock skew over the flip-flops misses the tree's own target (r30).
+A second draw of the mutants check (``--seed 2``, on the RTL of 94f9449)
+caught 25 of 30 without the extra bench, under the bar of 85%, and 26 of
+30 with it, the new logic's one survivor (``estimate_ram1``'s enable held
+at 1) among the caught. Its nine other survivors are in release 1.1's logic
+and have no test of their own yet:
+
+::
+
+   4  insertion_sorter.sv:53  a constant bit inverted in total_q[i-1] (u_ranker.sorter[7])
+   8  context_queue.sv:150    '!paired_q[...]' stuck at 0 (pairing_candidate_valid)
+   11 estimate_writer.sv:203  u_writer.in_packet_q stuck at 0 in '~in_packet_q' (drop_beat)
+   29 inverse_sequencer.sv:2003  read_tag_q[3] stuck at 1 in 'read_tag_q != TAG_NONE' (busy)
+   90 estimate_writer.sv:127  '~header_ready' stuck at 0 (header_hold)
+   98 mac_lane.sv:98          operand_valid_q's reset value inverted (lane[0])
+   104 lane_sequencer.sv:848  u_pairing.claim stuck at 0 (data_n_q)
+   106 inverse_sequencer.sv:1250  the LDL bank column condition stuck at 1 (bank_column_q)
+   109 fma.sv:381             the value after 'else if (advance)' inverted (operand_valid_q)
+
 The DRC check reads 59 of the 294 windows. The memories' power is what
 their views state. The first whole run took about 35 minutes and the
 recorded one 37, beside other runs on the machine.
