@@ -37,3 +37,6 @@ include tools/equivalence.mk
 SIMULATOR_SCAN := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top scan_shift_tb --seed 1 -f
 SIMULATOR_POWERUP := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top powerup_tb --seed 1 -f
 SIMULATOR_POWERUP_GATES := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top powerup_tb --seed 1 -f
+
+# the sign-off configuration's extra benches, each with its own top
+SIMULATOR_EXTRA_BENCH = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top $(1) --seed 1 -f
