@@ -301,6 +301,8 @@ FORCE:
 include tests/scan/rules.mk
 include tests/powerup/rules.mk
 include tests/gating/rules.mk
+include tests/mutants/rules.mk
+include tests/mutants/extra_benches.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include flow/handoff.mk

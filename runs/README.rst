@@ -350,3 +350,13 @@ placement, without taps and memories.
      - 0
      - 54,083
      - 9,184
+   * - `r34 <r34_lp_mutant_tests.rst>`_
+     - d7c1325
+     - extra benches for the survivors of a second mutant draw
+     -
+     -
+     -
+     -
+     -
+     -
+     -

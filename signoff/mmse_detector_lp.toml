@@ -62,6 +62,55 @@ files = [
 plusargs = ["+test=workload +gate_activity_budget=tests/gating/workload_accesses.txt"]
 timescale = "1ns/1ps"
 
+# Cases of the estimate path that the design's bench never reaches, each checked against the model
+# through the bench's scoreboard: every user's four kept beams after insertions at each entry,
+# estimate_tready held while a short packet is padded, and a header that cuts a packet while both
+# estimate halves are held. The three runs share one build.
+[[extra_bench]]
+top = "estimate_path_tb"
+files = [
+    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
+    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
+    "tests/mutants/estimate_path_tb.sv",
+]
+plusargs = ["+test=ranking", "+test=padding", "+test=cut_header"]
+timescale = "1ns/1ps"
+
+# One PRB and a long pause, with a monitor on the inverse unit's clock gate. The gate must close once
+# the part holds no PRB, which the bench itself does not check, since a unit whose busy stays high
+# still computes correctly.
+[[extra_bench]]
+top = "mmse_detector_tb"
+files = [
+    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
+    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
+    "build/lp/src/tb/mmse_detector_tb.sv", "tests/mutants/inverse_gate_idle.sv",
+]
+plusargs = ["+test=single"]
+timescale = "1ns/1ps"
+
+# The first PRB of the bench with a monitor on the unit gates of the estimate datapath, which must
+# stay shut from the end of a core reset until the north port takes a beat. The second run starts
+# every register at zero where the sign-off's simulator starts them at ones, since a core reset must
+# leave nothing of the power-up state in use. The last +verilator+rand+reset plusarg given wins.
+[[extra_bench]]
+top = "mmse_detector_tb"
+files = [
+    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
+    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
+    "build/lp/src/tb/mmse_detector_tb.sv", "tests/mutants/idle_units_after_reset.sv",
+]
+plusargs = ["+test=single", "+verilator+rand+reset+0 +test=single"]
+timescale = "1ns/1ps"
+
+# Three contexts dropped in a row ahead of a PRB with an invalid header, whose zeros must come out
+# while the oldest dropped PRB is still being inverted.
+[[extra_bench]]
+top = "pairing_behind_drops_tb"
+files = ["tests/mutants/pairing_behind_drops_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
 # the part's sources without the RTL patch of release 1.1, which the core reset runs must catch
 [[fault]]
 name = "eco_rtl_reverted"
@@ -177,12 +226,42 @@ command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=rtl"
 says = "accesses, over the 4848 of the access table"
 needs = ["build/lp/src/design.json"]
 
+# the extra benches of the mutant survivors, each in the four-state simulator on a fault of its kind
+[[fault]]
+name = "lane_operand_set_in_reset"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/lane_operand_set_in_reset.patch"
+command = "make check-extra-benches-only LAYOUT=lp EXTRA_BENCH_SELECT=idle_units_after_reset"
+says = "lane[0].cg_lane.icg opens"
+needs = ["build/lp/src/design.json"]
+
+[[fault]]
+name = "data_layers_unloaded"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/data_layers_unloaded.patch"
+command = "make check-extra-benches-only LAYOUT=lp EXTRA_BENCH_SELECT=rand+reset+0"
+says = "still running after"
+needs = ["build/lp/src/design.json"]
+
+[[fault]]
+name = "pairing_skips_fourth_context"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/pairing_skips_fourth_context.patch"
+command = "make check-extra-benches-only LAYOUT=lp EXTRA_BENCH_SELECT=pairing_behind_drops"
+says = "pairing waited behind the dropped contexts"
+needs = ["build/lp/src/design.json"]
+
 # the part's sources without its own RTL patch, whose memory clocks rise in every cycle
 [[fault]]
 name = "lp_rtl_reverted"
 build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch"
 command = "make check-gate-activity-only LAYOUT=lp GATE_ACTIVITY_RUNS=rtl"
 says = "16 of 16 memory clock pins fail"
+needs = ["build/lp/src/design.json"]
+
+# the inverse unit's busy held high, whose clock gate the idle run must find open in a quiet part
+[[fault]]
+name = "inverse_busy_held"
+build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/inverse_busy_held.patch"
+command = "make check-inverse-idle-only LAYOUT=lp"
+says = "gate enable 1 with the part quiet"
 needs = ["build/lp/src/design.json"]
 
 # committed hand-off views of the part, equal to those that 'make handoff-lp' builds
