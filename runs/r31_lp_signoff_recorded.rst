@@ -240,7 +240,7 @@ A second draw of the mutants check (``--seed 2``, on the RTL of 94f9449)
 caught 25 of 30 without the extra bench, under the bar of 85%, and 26 of
 30 with it, the new logic's one survivor (``estimate_ram1``'s enable held
 at 1) among the caught. Its nine other survivors are in release 1.1's logic
-and have no test of their own yet:
+and had no test of their own at this run (r34 gives them tests):
 
 ::
 
