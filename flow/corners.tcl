@@ -140,6 +140,34 @@ proc read_built_constraints {} {
     }
 }
 
+# the markers that the router left in its report
+proc route_markers {report} {
+    set in [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    return $markers
+}
+
+# Route the nets whose wires an ECO took off, on a database in incremental global routing, and stop
+# on any marker that the router leaves. The router's hooks read the options and the report by
+# their global names.
+proc route_changed_nets {} {
+    global stage_folder violations route_options
+    global_route -end_incremental
+    set violations $stage_folder/detail_route.drc.rpt
+    file mkdir $stage_folder
+    set route_options {}
+    hook detail_route
+    detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+        {*}$route_options
+    hook finish_route
+    set markers [route_markers $violations]
+    puts "Route: $markers rule violations"
+    if {$markers > 0} { fail "the router left $markers markers on the changed nets" }
+    global_connect
+    return $markers
+}
+
 # A step of the router's own, kept with the tools, where the make file names a folder of them.
 proc hook {step} {
     if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} return

@@ -25,9 +25,7 @@ puts -nonewline $faults
 if {[regexp {ERROR|Violation|violation} $faults]} { fail "the placement is not legal" }
 
 # markers left by the router
-set in [open $violations]
-set markers [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
+set markers [route_markers $violations]
 puts "Route: $markers rule violations"
 
 # The router's patches go with the saved database, since extraction drops them.

@@ -101,20 +101,7 @@ foreach net $changed_nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts "ECO: reroute [$net getName]"
 }
-global_route -end_incremental
-set violations $stage_folder/detail_route.drc.rpt
-file mkdir $stage_folder
-set route_options {}
-hook detail_route
-detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    {*}$route_options
-hook finish_route
-set in [open $violations]
-set markers [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
-puts "Route: $markers rule violations"
-if {$markers > 0} { fail "the router left $markers markers on the changed nets" }
-global_connect
+set markers [route_changed_nets]
 
 # database, DEF and netlist of the ECO, as the routed stage of its folder
 save_stage detail_route

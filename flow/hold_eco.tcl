@@ -72,20 +72,7 @@ dict for {name net} $changed {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "Hold ECO: [dict size $changed] nets to route again"
-global_route -end_incremental
-set violations $stage_folder/detail_route.drc.rpt
-
-set route_options {}
-hook detail_route
-detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    {*}$route_options
-hook finish_route
-set in [open $violations]
-set markers [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
-puts "Route: $markers rule violations"
-if {$markers > 0} { fail "the router left $markers markers" }
-global_connect
+route_changed_nets
 
 # database, DEF and netlist, as the routed stage of the folder
 save_stage detail_route

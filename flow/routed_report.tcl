@@ -9,9 +9,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corners detail_route
 
 # markers left by the router
-set in [open $stage_folder/detail_route.drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
+set markers [route_markers $stage_folder/detail_route.drc.rpt]
 set out [open $stage_folder/detail_route.timing.txt a]
 puts $out "router: $markers rule violations"
 close $out
