@@ -57,7 +57,8 @@ top = "mmse_detector_tb"
 files = [
     "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
     "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
-    "build/lp/src/tb/mmse_detector_tb.sv", "tests/gating/gate_activity.sv",
+    "build/lp/src/tb/mmse_detector_tb.sv", "tests/gating/layout_names.sv",
+    "tests/gating/gate_activity.sv",
 ]
 plusargs = ["+test=workload +gate_activity_budget=tests/gating/workload_accesses.txt"]
 timescale = "1ns/1ps"
@@ -98,7 +99,8 @@ top = "mmse_detector_tb"
 files = [
     "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
     "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
-    "build/lp/src/tb/mmse_detector_tb.sv", "tests/mutants/idle_units_after_reset.sv",
+    "build/lp/src/tb/mmse_detector_tb.sv", "tests/gating/layout_names.sv",
+    "tests/mutants/idle_units_after_reset.sv",
 ]
 plusargs = ["+test=single", "+verilator+rand+reset+0 +test=single"]
 timescale = "1ns/1ps"

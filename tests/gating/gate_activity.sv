@@ -34,26 +34,9 @@ module gate_activity #(
   longint double_edges;
   longint unknown;
 
-  // name the pin as in the layout, memory instance and pin
-  function automatic string pin_name(string path);
-    string plain;
-    int last;
-    plain = "";
-    last = 0;
-    foreach (path[index]) begin
-      if (path[index] == "\\" || path[index] == " ") continue;
-      if (path[index] == ".") last = plain.len();
-      plain = {plain, string'(path[index])};
-    end
-    plain = plain.substr(0, last - 1);
-    if (plain.len() > PREFIX.len() && plain.substr(0, PREFIX.len() - 1) == PREFIX)
-      plain = plain.substr(PREFIX.len(), plain.len() - 1);
-    return {plain, "/", PIN};
-  endfunction
-
   // read the options and clear the counts
   initial begin
-    name = pin_name($sformatf("%m"));
+    name = {layout_names_pkg::bound_instance($sformatf("%m"), PREFIX), "/", PIN};
     report = $test$plusargs("gate_activity_report");
     if (!$value$plusargs("gate_activity_budget=%s", budget_file)) budget_file = "";
     over_budget = 0;

@@ -43,7 +43,7 @@ PY
     fail "unknown design"
     ;;
 esac
-echo "tests/gating/gate_activity.sv" >> "$files"
+printf "%s\n" tests/gating/layout_names.sv tests/gating/gate_activity.sv >> "$files"
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$description") \
   || fail "no clock period in $description"
 echo "gate-activity $design: $(wc -l < "$files") files, $plusargs"

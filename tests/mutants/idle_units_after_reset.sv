@@ -33,30 +33,13 @@ module idle_units_after_reset (
   bit idle;
   int shown;
 
-  // name the gate as in the layout, without the bound instance
-  function automatic string gate_name(string path);
-    string plain;
-    int last;
-    plain = "";
-    last = 0;
-    foreach (path[index]) begin
-      if (path[index] == "\\" || path[index] == " ") continue;
-      if (path[index] == ".") last = plain.len();
-      plain = {plain, string'(path[index])};
-    end
-    plain = plain.substr(0, last - 1);
-    if (plain.len() > PREFIX.len() && plain.substr(0, PREFIX.len() - 1) == PREFIX)
-      plain = plain.substr(PREFIX.len(), plain.len() - 1);
-    return plain;
-  endfunction
-
   function automatic bit ends_with(string text, string suffix);
     return text.len() >= suffix.len() && text.substr(text.len() - suffix.len(), text.len() - 1) == suffix;
   endfunction
 
   // pick the gates of the estimate datapath
   initial begin
-    name = gate_name($sformatf("%m"));
+    name = layout_names_pkg::bound_instance($sformatf("%m"), PREFIX);
     checked = 0;
     if (name inside {"cg_power.icg", "cg_ranker.icg", "cg_gram_convert.icg", "cg_inverse.icg",
                      "cg_coefficient_scale.icg", "cg_output_scaler.icg"})
