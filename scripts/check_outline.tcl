@@ -3,9 +3,6 @@
 source flow/common.tcl
 set floorplan_def [expr {[info exists env(CHECK_FLOORPLAN)] ? $env(CHECK_FLOORPLAN) : "$stage_folder/floorplan.def"}]
 set routed_def [expr {[info exists env(CHECK_ROUTED)] ? $env(CHECK_ROUTED) : "$stage_folder/detail_route.def"}]
-# The floorplan rounds the height to rows and fits the width to the area, which leaves the height up
-# to about a row off two thirds of the width.
-set height_tolerance $row_height
 # The taps that the layout holds differ from the floorplan's estimate, which moves the figure by
 # about 0.1 points.
 set utilization_tolerance 0.005
@@ -49,6 +46,15 @@ foreach inst [$block getInsts] {
     }
 }
 lassign [outline $block] floorplan_width floorplan_height floorplan_core
+
+# 3:2 limit of the floorplan formula
+# The formula takes the core height h from 1.5 h^2 + m h = A, which alone gives a 3:2 die, rounds it
+# by d (up to half a row r) to H = h + d and fits the width to A / H. The die then leaves 3:2 by
+# d (2 H - d + 2 m / 3) / H, at most r / 2 (2 + (r / 2 + 2 m / 3) / H) at d = -r / 2, and the width's
+# rounding to sites adds up to a third of a site: 0.290 um for the outlines of every release.
+set core_height [ord::dbu_to_microns [[$block getCoreArea] dy]]
+set height_tolerance [expr {$row_height / 2 * (2 + ($row_height / 2 + 2 * $core_margin / 3) / $core_height)
+                            + $site_width / 3}]
 
 # Drop the floorplan and read the routed layout into the same libraries.
 odb::dbChip_destroy [$db getChip]

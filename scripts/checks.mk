@@ -5,8 +5,8 @@ CHECK_ROUTED ?= $(ROUTED_DIR)/detail_route.def
 CHECK_SITES ?= $(FLOW_DIR)/slices.def
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 
-.PHONY: checks check-slices check-vt check-outline check-clock-gating
-.PHONY: check-slices-only check-vt-only check-outline-only check-clock-gating-only check-floorplan-only
+.PHONY: checks check-slices check-vt check-outline check-clock-gating check-channels
+.PHONY: check-slices-only check-vt-only check-outline-only check-clock-gating-only check-floorplan-only check-channels-only
 
 # Run one check in the router, show its report and keep the whole log. The check fails on its own
 # exit status, also when the router stops before the check ends.
@@ -33,6 +33,10 @@ check-outline: $(FLOW_DIR)/floorplan.odb $(ROUTED_DIR)/detail_route.odb
 check-clock-gating: $(ROUTED_DIR)/detail_route.odb
 	$(call run_check,clock_gating)
 
+# the channels between the power memories, on the routed layout
+check-channels: $(ROUTED_DIR)/detail_route.odb
+	$(call run_check,channels)
+
 checks: check-slices check-vt check-outline check-clock-gating
 
 # The checks alone, on the built files as they stand. These have no prerequisites, so that a
@@ -48,6 +52,9 @@ check-outline-only:
 
 check-clock-gating-only:
 	$(call run_check,clock_gating)
+
+check-channels-only:
+	$(call run_check,channels)
 
 check-floorplan-only:
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(FLOW_ENV) $(ROUTER) scripts/check_floorplan.tcl
