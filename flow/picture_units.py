@@ -1,10 +1,15 @@
 # Routed layout by unit
 
 import collections
-import re
+import os
 import sys
 
 import pya
+
+# Keep bytecode of the shared module out of the work tree.
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import units as cell_units  # noqa: E402
 
 
 def fail(message):
@@ -17,222 +22,58 @@ def_file = globals()["def_file"]
 image_file = globals()["image_file"]
 platform = globals()["platform"]
 
-lef_files = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
-lef_files += [f"{platform}/lef/{memory}.lef"
-              for memory in ("fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64")]
+memories = cell_units.MEMORIES
 
-memories = ["estimate_ram0", "estimate_ram1", "power_ram0", "power_ram1", "power_ram2",
-            "staging_ram0", "staging_ram1", "coefficient_ram", "gram_ram"]
-
-# Units in legend order, each with its colour and the instance prefixes that
-# name its registers. The first matching prefix wins, so u_fma comes before
-# the rest of u_inverse.
-units = [
-    ("capture", "#1f77b4", ["u_capture."]),
-    ("estimate writer", "#ff7f0e", ["u_writer."]),
-    ("beam power and ranker", "#2ca02c", ["u_power.", "u_ranker."]),
-    ("lanes", "#d62728", ["lane["]),
-    ("lane sequencer", "#9467bd", ["u_sequencer."]),
-    ("FMA", "#8c564b", ["u_inverse.u_fma."]),
-    ("inverse sequencer, Gram conversion", "#e377c2", ["u_inverse.", "u_gram_convert."]),
-    ("scalers", "#bcbd22", ["u_coefficient_scale.", "u_output_scaler."]),
-    ("registers, reset control", "#17becf", ["u_registers.", "u_reset."]),
-    ("memory wrappers", "#3b3b8f", [f"{memory}." for memory in memories]),
+# Units in legend order, each with its colour and the units of flow/units.py
+# that it gathers.
+legend = [
+    ("capture", "#1f77b4", ["capture"]),
+    ("estimate writer", "#ff7f0e", ["estimate_writer"]),
+    ("beam power and ranker", "#2ca02c", ["beam_power", "ranker"]),
+    ("lanes", "#d62728", ["lanes"]),
+    ("lane sequencer", "#9467bd", ["lane_sequencer"]),
+    ("FMA", "#8c564b", ["fma"]),
+    ("inverse sequencer, Gram conversion", "#e377c2", ["inverse_sequencer", "gram_conversion"]),
+    ("scalers", "#bcbd22", ["coefficient_scale", "output_scaler"]),
+    ("registers, reset control", "#17becf", ["registers", "reset_control"]),
+    ("memory wrappers", "#3b3b8f", memories),
 ]
+units = cell_units.grouped([(name, members) for name, _, members in legend])
 neutral = ("taps, clock, scan and fan-out buffers", "#b4b4b4")
 memory_fill = "#f4f1e8"
 memory_pin_edge = "#202020"
 
-# Clock and scan pins tie units together without carrying data, and nets
-# wider than this are reset, enable or operand broadcasts.
-skipped_pins = {"CLK", "GCLK", "SE", "SI"}
-widest_net = 40
-
 # read the cells' sizes and pin directions
-sizes = {}
-outputs = collections.defaultdict(set)
-for lef_file in lef_files:
-    macro = None
-    pin = None
-    with open(lef_file) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-                outputs[macro].add(pin)
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
+lef_files = cell_units.lef_files(platform)
+try:
+    sizes, outputs = cell_units.read_lefs(lef_files)
+except cell_units.LayoutError as error:
+    fail(error)
 print(f"picture: {len(sizes)} masters from {len(lef_files)} LEF files")
 
 # read placement, ports and connections from the DEF
-placed = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
-port = re.compile(r"^\s*- (\S+) \+ NET")
-port_place = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
-connection = re.compile(r"\( (\S+) (\S+) \)")
-cells = {}
-ports = {}
-nets = []
-declared = {}
-die = None
-section = None
-with open(def_file) as design:
-    for line in design:
-        if section is None:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                dbu = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [int(word) for word in re.findall(r"-?\d+", line)]
-                die = [number / dbu for number in numbers]
-            elif line.startswith(("COMPONENTS", "PINS", "NETS")):
-                section = line.split()[0]
-                declared[section] = int(line.split()[1])
-                current = None
-            continue
-        if line.startswith("END "):
-            section = None
-            continue
-        if section == "COMPONENTS":
-            match = placed.match(line)
-            if match:
-                name, master, x, y, orient = match.groups()
-                cells[name] = (master, int(x) / dbu, int(y) / dbu, orient)
-        elif section == "PINS":
-            match = port.match(line)
-            if match:
-                current = match.group(1)
-            match = port_place.search(line)
-            if match and current:
-                ports[current] = (int(match.group(1)) / dbu, int(match.group(2)) / dbu)
-        elif section == "NETS":
-            stripped = line.lstrip()
-            if stripped.startswith("- "):
-                name = stripped.split()[1]
-                current = []
-                nets.append((name, current))
-                stripped = stripped[len(name) + 2:]
-            elif not stripped.startswith("("):
-                current = None
-                continue
-            if current is None:
-                continue
-            text = stripped.split(" + ")[0]
-            current.extend(pin for pin in connection.findall(text) if pin[0] != "PIN")
-            if "+" in stripped:
-                current = None
+try:
+    design = cell_units.read_def(def_file, sizes)
+except cell_units.LayoutError as error:
+    fail(error)
+cells = design.cells
+ports = design.ports
+die = design.die
+print(f"picture: {len(cells)} components, {len(ports)} ports and {len(design.nets)} nets in {def_file}")
 
-if die is None or not cells or not nets:
-    fail(f"{def_file} lacks its die, components or nets")
-if len(cells) != declared["COMPONENTS"] or len(nets) != declared["NETS"]:
-    fail(f"read {len(cells)} of {declared['COMPONENTS']} components and "
-         f"{len(nets)} of {declared['NETS']} nets from {def_file}")
-missing = [master for master, _, _, _ in cells.values() if master not in sizes]
-if missing:
-    fail(f"no LEF size for {len(missing)} cells, such as {missing[0]}")
-print(f"picture: {len(cells)} components, {len(ports)} ports and {len(nets)} nets in {def_file}")
-
-
-def plain(name):
-    return name.replace("\\", "")
-
-
-def unit_of_name(name):
-    name = plain(name)
-    for index, (_, _, prefixes) in enumerate(units):
-        if name.startswith(tuple(prefixes)):
-            return index
-    return None
-
-
-# sort the components
-memory_cells = {}
-logic = {}
-fixed_neutral = set()
-for name, (master, *_) in cells.items():
-    if master.startswith("FILLER"):
-        continue
-    if master.startswith(("fakeram", "fakeregfile")):
-        memory_cells[re.split(r"[./]", plain(name))[0]] = name
-        continue
-    logic[name] = master
-    if master.startswith("TAPCELL") or name.startswith(("clkbuf", "clkload")):
-        fixed_neutral.add(name)
-absent = [memory for memory in memories if memory not in memory_cells]
-if absent:
-    fail(f"memories missing from the DEF: {' '.join(absent)}")
-
-# connect drivers and loads
-fanin = collections.defaultdict(list)
-fanout = collections.defaultdict(list)
-for net, pins in nets:
-    pins = [(cell, pin) for cell, pin in pins if cell in logic and pin not in skipped_pins]
-    if len(pins) > widest_net:
-        continue
-    net_drivers = [cell for cell, pin in pins if pin in outputs[logic[cell]]]
-    net_loads = [cell for cell, pin in pins if pin not in outputs[logic[cell]]]
-    if len(net_drivers) != 1:
-        continue
-    driver = net_drivers[0]
-    for load in net_loads:
-        fanin[load].append(driver)
-        fanout[driver].append(load)
-
-# seed with the named registers
-label = {}
-for name in logic:
-    if name in fixed_neutral:
-        continue
-    unit = unit_of_name(name)
-    if unit is not None:
-        label[name] = unit
-seeded = len(label)
-
-
-# Spread the units in rings: first back through the logic that feeds a
-# unit's cells, then forward into what they drive, until nothing changes.
-def spread(neighbours_of):
-    frontier = set(label)
-    added = 0
-    while frontier:
-        votes = collections.defaultdict(collections.Counter)
-        for cell in frontier:
-            for other in neighbours_of[cell]:
-                if other not in label and other not in fixed_neutral:
-                    votes[other][label[cell]] += 1
-        for cell, counter in votes.items():
-            best = max(counter.values())
-            label[cell] = min(unit for unit, count in counter.items() if count == best)
-        frontier = set(votes)
-        added += len(votes)
-    return added
-
-
-# Hold buffers on a scan hop drive only scan inputs, which the graph leaves
-# out, so they stay neutral rather than take the unit of the flop before them.
-holds = [name for name in logic if plain(name).startswith("hold")]
-changed = True
-while changed:
-    changed = False
-    for name in holds:
-        if name not in fixed_neutral and all(load in fixed_neutral for load in fanout[name]):
-            fixed_neutral.add(name)
-            changed = True
-
-backward = forward = 0
-while True:
-    step_backward = spread(fanin)
-    step_forward = spread(fanout)
-    backward += step_backward
-    forward += step_forward
-    if step_backward == 0 and step_forward == 0:
-        break
-print(f"picture: {seeded} named registers, {backward} cells by their loads, {forward} by their drivers")
+# label the cells by unit
+try:
+    labels = cell_units.label_cells(design, outputs, units)
+except cell_units.LayoutError as error:
+    fail(error)
+logic = labels.logic
+label = labels.label
+fixed_neutral = labels.fixed_neutral
+memory_cells = labels.memory_cells
+plain = cell_units.plain
+box_of = design.box
+print(f"picture: {labels.seeded} named registers, {labels.backward} cells by their loads, "
+      f"{labels.forward} by their drivers")
 
 # count each unit and find its centre
 area = collections.Counter()
@@ -247,7 +88,7 @@ for name, master in logic.items():
     count[unit] += 1
     moment_x[unit] += (x + width / 2) * width * height
     moment_y[unit] += (y + height / 2) * width * height
-for index, (unit_name, _, _) in enumerate(units):
+for index, (unit_name, _) in enumerate(units):
     if count[index] == 0:
         fail(f"no cells found for {unit_name}")
     print(f"picture: {unit_name:36s} {count[index]:6d} cells {area[index]:8.1f} um2, centre at "
@@ -266,14 +107,6 @@ for name, master in logic.items():
     else:
         kinds["buffers on wide nets alone"] += 1
 print("picture: neutral cells: " + ", ".join(f"{number} {kind}" for kind, number in kinds.most_common()))
-
-
-def box_of(name):
-    master, x, y, orient = cells[name]
-    width, height = sizes[master]
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return x, y, x + width, y + height
 
 
 # measure density in 10 um bins: cell area over the bin's free area
@@ -362,7 +195,7 @@ painter.setPen(pen("#c8c8c8", 1.0))
 painter.drawRect(rectangle(*core))
 
 # draw the cells, neutral ones first
-colours = [pya.QColor(colour) for _, colour, _ in units]
+colours = [pya.QColor(colour) for _, colour, _ in legend]
 grey = pya.QColor(neutral[1])
 painter.setPen(pya.Qt.NoPen)
 painter.setRenderHint(pya.QPainter.Antialiasing, False)
@@ -452,7 +285,7 @@ painter.drawLine(pya.QPointF(bar_start, bar_y), pya.QPointF(bar_start + 20 * sca
 painter.drawText(pya.QPointF(bar_start + 20 * scale + 6, bar_y + metrics.ascent() / 2 - 1), "20 µm")
 
 # draw the legend
-entries = [(unit_name, pya.QColor(colour), None) for unit_name, colour, _ in units]
+entries = [(unit_name, pya.QColor(colour), None) for unit_name, colour, _ in legend]
 entries.append((neutral[0], grey, None))
 entries.append(("memory, pins on the thick edge", pya.QColor(memory_fill), pya.QColor("#404040")))
 legend_font = font(13)

@@ -135,3 +135,23 @@ $(GATE_ENABLE_REPORTS): $(REPORT_DIR)/gate_enable_paths_%.txt: $(FLOW_DIR)/%.odb
 
 gate-enable-paths: $(GATE_ENABLE_REPORTS)
 	@for report in $^; do echo; cat $$report; done
+
+# Cell area and density by floorplan band and unit, against the layout's band file, on a stage's DEF
+# or with BAND_STAGE=routed on the routed layout's final DEF. The report reads the DEF that is there
+# and starts no layout stage.
+BAND_STAGE ?= detail_place
+BAND_FILE ?= flow/bands_$(LAYOUT).tsv
+BAND_DEF := $(if $(filter routed,$(BAND_STAGE)),$(ROUTED_DIR)/final.def,$(FLOW_DIR)/$(BAND_STAGE).def)
+BAND_REPORT := $(REPORT_DIR)/bands_$(BAND_STAGE).txt
+
+.PHONY: band-table
+
+$(BAND_REPORT): $(BAND_DEF) $(BAND_FILE) scripts/band_table.py flow/units.py
+	@mkdir -p $(REPORT_DIR)
+	@echo "report band-table $(BAND_STAGE)"
+	@python3 scripts/band_table.py --def $(BAND_DEF) --bands $(BAND_FILE) \
+	    --platform $(FLOW_HOME)/platforms/asap7 > $@.new || { rm -f $@.new $@; exit 1; }
+	@mv $@.new $@
+
+band-table: $(BAND_REPORT)
+	@cat $(BAND_REPORT)
