@@ -15,7 +15,8 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 # the routed layout of release 1.0, or with LAYOUT=1.0 the layout of release 1.0 itself, or with
 # LAYOUT=1125 the 1.125 GHz grade, built afresh in its own folder from the sources of release 1.1,
 # or with LAYOUT=lp the low-power version of release 1.3, the same sources with each memory clock
-# pin gated, built afresh at 941 ps.
+# pin gated, built afresh at 941 ps, or with LAYOUT=compact the compact version of release 1.4, the
+# low-power version's sources laid out afresh in a smaller outline.
 LAYOUT ?= 1.1
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -36,6 +37,7 @@ LP_SOURCES := $(LP_DIR)/src
 LP_DESIGN := $(LP_SOURCES)/design.json
 LP_PERIOD := 941
 LP_PATCHES := $(ECO_PATCHES) lp/rtl.patch
+COMPACT_DIR := $(BUILD)/compact
 # the stage folder and, for the grade, its period and settings, for every router session
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR)
 ifeq ($(LAYOUT),1.0)
@@ -76,8 +78,25 @@ GRADE_PERIOD := $(LP_PERIOD)
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
 # the part's RTL files, from the description that 'make lp-sources' writes
 RTL ?= $(call design_files,$(LP_DESIGN))
+else ifeq ($(LAYOUT),compact)
+SYNTH_DIR := $(COMPACT_DIR)/synth
+FLOW_DIR := $(COMPACT_DIR)/flow
+LAYOUT_DIR := $(COMPACT_DIR)
+# the routed layout after the hold ECO stage
+ROUTED_DIR := $(COMPACT_DIR)/hold
+# the low-power version's sources
+LAYOUT_DESIGN := $(LP_DESIGN)
+VIEWS_DIR := views/compact
+SIGNOFF_NAME := $(TOP)_compact
+# the part's settings, read after those of the low-power version
+GRADE_SETTINGS := flow/compact.tcl
+GRADE_INCLUDES := flow/lp.tcl
+GRADE_PERIOD := $(LP_PERIOD)
+SLICE_TABLE := flow/slices_compact.tsv
+FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
+RTL ?= $(call design_files,$(LP_DESIGN))
 else
-$(error LAYOUT is 1.0, 1.1, 1125 or lp, not $(LAYOUT))
+$(error LAYOUT is 1.0, 1.1, 1125, lp or compact, not $(LAYOUT))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LAYOUT_RTL = $(call design_files,$(LAYOUT_DESIGN))
@@ -86,9 +105,12 @@ LAYOUT_RTL = $(call design_files,$(LAYOUT_DESIGN))
 RTL ?= $(call design_files,$(DESIGN))
 PARAMETERS ?=
 SLICE_TABLE ?= flow/slices.tsv
+# the abstract that the pins stage reads: release 1.1's for a drop-in, release 1.3's pin order for
+# the compact version
+PIN_ABSTRACT := $(if $(filter compact,$(LAYOUT)),views/lp/$(TOP).lef,views/1.1/$(TOP).lef)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_INCLUDES) $(GRADE_SETTINGS)
 # the grade's period, in its content sums
 SUM_GRADE := $(if $(GRADE_SETTINGS), period $(GRADE_PERIOD))
 STAGES := floorplan pins macros grid scan slices global_place detail_place
@@ -127,7 +149,7 @@ synth: $(NETLIST)
 
 # layout stages, each on the database of the one before
 floorplan_INPUT := $(NETLIST)
-pins_INPUT := $(FLOW_DIR)/floorplan.odb $(if $(GRADE_SETTINGS),views/1.1/$(TOP).lef)
+pins_INPUT := $(FLOW_DIR)/floorplan.odb $(if $(GRADE_SETTINGS),$(PIN_ABSTRACT))
 macros_INPUT := $(FLOW_DIR)/pins.odb
 grid_INPUT := $(FLOW_DIR)/macros.odb
 scan_INPUT := $(FLOW_DIR)/grid.odb
@@ -204,7 +226,7 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 picture: $(FLOW_DIR)/layout.png
 
 # picture of the routed layout, its cells coloured by unit, drawn by KLayout
-$(ROUTED_DIR)/layout_routed.png: $(ROUTED_DIR)/detail_route.odb flow/picture_units.py
+$(ROUTED_DIR)/layout_routed.png: $(ROUTED_DIR)/detail_route.odb flow/picture_units.py flow/units.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py \
 	    -rd def_file=$(ROUTED_DIR)/detail_route.def -rd image_file=$@ \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ROUTED_DIR)/picture_routed.log 2>&1 \
@@ -272,11 +294,15 @@ ifneq ($(filter 1125 lp,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-dropin
 endif
 # the low-power version's memory clock gates, which open only in the cycles of an access
-ifeq ($(LAYOUT),lp)
+ifneq ($(filter lp compact,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-gate-activity
 endif
+# the compact version's channels between the power memories, read on the routed layout
+ifeq ($(LAYOUT),compact)
+SIGNOFF_PROJECT_CHECKS += check-channels
+endif
 
-signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) $(if $(filter lp,$(LAYOUT)),lp-hold) handoff
+signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) $(if $(filter lp compact,$(LAYOUT)),lp-hold) handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
 	    || failed="$$failed sign-off"; \
@@ -311,4 +337,5 @@ include scripts/dropin.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/compact.mk
 include tools/mutant_equivalence.mk

@@ -49,6 +49,7 @@ estimate_parasitics -placement
 set_wire_rc -clock -layer M5
 set clock_tree_options {}
 hook clock_tree
+if {[info exists clock_tree_extra_options]} { lappend clock_tree_options {*}$clock_tree_extra_options }
 clock_tree_synthesis {*}$clock_tree_options
 
 # memory clock pins on a buffer of their own, beside the memory

@@ -45,6 +45,17 @@ proc put {wrapper x y} {
         while {[ord::microns_to_dbu [expr {$x + $pin_track_offset}]] % [ord::microns_to_dbu $pin_track_pitch] != 0} {
             set x [expr {$x - $site_width}]
         }
+        # A part that names the phases of the pin edge against the period of sites and tracks steps
+        # on down, three sites at a time so that the M3 track keeps its place, to the first of them.
+        if {[info exists ::pin_edge_phases]} {
+            set period [ord::microns_to_dbu $::pin_edge_period]
+            set phases [lmap phase $::pin_edge_phases { ord::microns_to_dbu $phase }]
+            set steps 0
+            while {[ord::microns_to_dbu $x] % $period ni $phases} {
+                set x [expr {$x - 3 * $site_width}]
+                if {[incr steps] > $period} { fail "$wrapper finds none of the pin edge phases $::pin_edge_phases" }
+            }
+        }
     }
     set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
     dict set places $wrapper [list $x $y $orientation]

@@ -54,6 +54,77 @@ if {[info exists pin_abstract]} {
     set ports [llength [$block getBTerms]]
     if {$placed != $ports} { fail "$pin_abstract places $placed pins of $ports" }
     puts "Pins: $placed placed as in $pin_abstract"
+} elseif {[info exists pin_order_abstract]} {
+    # A part with an outline of its own keeps each edge's pins in the order of an earlier part's
+    # abstract and spreads them evenly over its own stretch of that edge, each on the track nearest
+    # its share of the stretch.
+    set abstract [open $pin_order_abstract]
+    set pin ""
+    set along {west {} north {} east {} south {}}
+    set abstract_size {}
+    while {[gets $abstract line] >= 0} {
+        if {$abstract_size eq "" && [regexp {^\s*SIZE (\S+) BY (\S+) ;} $line -> abstract_width abstract_height]} {
+            set abstract_size [list $abstract_width $abstract_height]
+            continue
+        }
+        if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+        if {[regexp {^\s*USE (POWER|GROUND) ;} $line]} { set pin "" }
+        if {$pin ne "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            if {$abstract_size eq ""} { fail "$pin_order_abstract: no SIZE before pin $pin" }
+            set edge [port_edge $pin]
+            set side [expr {$x1 <= 0 ? "west" : $x2 >= $abstract_width - 1e-6 ? "east" : $y1 <= 0 ? "south" : "north"}]
+            if {$edge ne $side} { fail "$pin_order_abstract: pin $pin lies on the $side edge, not the $edge" }
+            set position [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+            dict lappend along $edge [list $position $pin [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            set pin ""
+        }
+    }
+    close $abstract
+    set die [$block getDieArea]
+    set die_right [ord::dbu_to_microns [$die xMax]]
+    set die_top [ord::dbu_to_microns [$die yMax]]
+    set stretches [list west [list $band_bottom $band_top] east [list $band_bottom $band_top] \
+                       north [list $channel_left $channel_right] \
+                       south [list $pin_corner_gap [expr {$die_right - $pin_corner_gap}]]]
+    set placed 0
+    dict for {edge pins} $along {
+        set names [dict get $edges $edge]
+        if {[llength $pins] != [llength $names]} {
+            fail "$pin_order_abstract has [llength $pins] pins on the $edge edge, the netlist [llength $names]"
+        }
+        set layer [expr {$edge in {west east} ? $horizontal_pin_layer : $vertical_pin_layer}]
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        lassign [dict get $stretches $edge] low high
+        set step [expr {($high - $low) / [llength $pins]}]
+        set previous ""
+        set index 0
+        foreach entry [lsort -real -index 0 $pins] {
+            lassign $entry position pin width height
+            if {$pin ni $names} { fail "$pin_order_abstract: pin $pin is no port of $top on the $edge edge" }
+            set want [ord::microns_to_dbu [expr {$low + ($index + 0.5) * $step}]]
+            set track ""
+            foreach candidate $tracks {
+                if {$track eq "" || abs($candidate - $want) < abs($track - $want)} { set track $candidate }
+            }
+            if {$previous ne "" && $track <= $previous} { fail "pins on the $edge edge: $pin shares a track with the pin before it" }
+            set previous $track
+            set at [ord::dbu_to_microns $track]
+            switch $edge {
+                west { set location [list [expr {$width / 2.0}] $at] }
+                east { set location [list [expr {$die_right - $width / 2.0}] $at] }
+                south { set location [list $at [expr {$height / 2.0}]] }
+                north { set location [list $at [expr {$die_top - $height / 2.0}]] }
+            }
+            place_pin -pin_name $pin -layer $layer -location $location -pin_size [list $width $height]
+            incr placed
+            incr index
+        }
+        puts [format "Pins: %d on the %s edge in the order of %s, %.3f um apart from %.3f to %.3f um" \
+                  [llength $pins] $edge $pin_order_abstract $step $low $high]
+    }
+    set ports [llength [$block getBTerms]]
+    if {$placed != $ports} { fail "$pin_order_abstract places $placed pins of $ports" }
 } else {
     place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
         -corner_avoidance $pin_corner_gap -min_distance 2 -min_distance_in_tracks
