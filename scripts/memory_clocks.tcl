@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corner_session.tcl
+source flow/memory_gates.tcl
 
 # take the inputs from the environment
 lassign [report_inputs MEMORY_CLOCKS ff memory_clocks] routed corner tag report_file
@@ -21,6 +22,15 @@ set sampled {rclk {ren_in raddr_in*} wclk {wen_in waddr_in* wdata_in*} clk {ce_i
 set report [list "# memory_clocks, corner $tag, routed layout $routed" \
                 "# latency midway between early and late arrival of the rising edge, ps; lead: driver mean less pin" \
                 [format "# %-22s %-28s %8s %7s %8s %8s %8s %7s" pin gate latency drivers low mean high lead]]
+
+# The compact version's hang each gate for its hold need: the lines add the worst hold and setup
+# slack into the sampled inputs and the hold buffers in front of them.
+set needs [info exists memory_lead_floor]
+if {$needs} {
+    lset report end "[lindex $report end] [format "%7s %7s %7s" hold setup buffers]"
+    set memory_buffers {}
+    set figures {}
+}
 set pins 0
 foreach inst [get_cells -hierarchical *] {
     if {![get_property $inst is_memory] && ![get_property $inst is_macro]} continue
@@ -48,11 +58,64 @@ foreach inst [get_cells -hierarchical *] {
         set arrival [latency $pin]
         set line [format "%-24s %-28s %8.1f %7d %8.1f %8.1f %8.1f %7.1f" $memory/$clock $gate $arrival [llength $drivers] \
                       [lindex $sorted 0] $mean [lindex $sorted end] [expr {$mean - $arrival}]]
+        if {$needs} {
+            set buffers [hold_buffers $memory $clock]
+            set hold [worst_slack $inputs slack_min]
+            set setup [worst_slack $inputs slack_max]
+            append line [format " %7.1f %7.1f %7d" $hold $setup [llength $buffers]]
+            if {![dict exists $memory_buffers $memory]} { dict set memory_buffers $memory {} }
+            foreach buffer $buffers { dict set memory_buffers $memory $buffer 1 }
+            dict set figures $memory/$clock [list [expr {$mean - $arrival}] $mean $hold]
+        }
         lappend report $line
         puts "memory_clocks: $line"
     }
 }
 if {$pins != 16} { fail "$pins memory clock pins found, not 16" }
+
+# hold buffers by memory, and the pins outside their hold need and setup cap
+if {$needs} {
+    set summary {}
+    set all {}
+    lappend summary "# hold buffers: cells named hold<n> by the hold repairs in the fanin of a memory's sampled inputs"
+    foreach memory [lsort [dict keys $memory_buffers]] {
+        lappend summary [format "buffers %-24s %5d" $memory [dict size [dict get $memory_buffers $memory]]]
+        set all [dict merge $all [dict get $memory_buffers $memory]]
+    }
+    set block_buffers [llength [lsearch -all -regexp [lmap cell [get_cells *] {get_full_name $cell}] {^hold[0-9]+$}]]
+    lappend summary [format "buffers %-24s %5d of %d in the block" "all memories" [dict size $all] $block_buffers]
+    if {$tag eq "FF"} {
+        # setup and the drivers' mean at SS from that corner's report
+        if {![info exists env(MEMORY_CLOCKS_SETUP)] || ![file readable $env(MEMORY_CLOCKS_SETUP)]} {
+            fail "the SS report that the FF report takes its setup from is missing"
+        }
+        set slow {}
+        set in [open $env(MEMORY_CLOCKS_SETUP)]
+        foreach line [split [read $in] \n] {
+            if {[llength $line] == 11 && ![string match #* $line]} { dict set slow [lindex $line 0] [list [lindex $line 5] [lindex $line 9]] }
+        }
+        close $in
+        lappend summary "# need: lead at which the worst hold path keeps the margin, at least the floor; cap: lead at which the worst setup path at SS keeps its margin"
+        set outside 0
+        dict for {pin values} $figures {
+            lassign $values lead mean hold
+            if {![dict exists $slow $pin]} { fail "$pin is missing from $env(MEMORY_CLOCKS_SETUP)" }
+            lassign [dict get $slow $pin] slow_mean setup
+            lassign [lead_bounds $lead $hold $setup [expr {$slow_mean / $mean}]] need cap
+            set reason ""
+            if {$lead < $need} { set reason [format "short of its hold need by %.1f ps" [expr {$need - $lead}]] }
+            if {$lead > $cap} { set reason [format "over its setup cap by %.1f ps" [expr {$lead - $cap}]] }
+            lappend summary [format "bounds %-26s lead %6.1f need %6.1f cap %6.1f %s" $pin $lead $need $cap \
+                                [expr {$reason eq "" ? "within" : "outside: $reason"}]]
+            if {$reason ne ""} { incr outside }
+        }
+        lappend summary "bounds: $outside of $pins pins outside their need and cap"
+    }
+    foreach line $summary {
+        lappend report $line
+        if {![string match #* $line]} { puts "memory_clocks: $line" }
+    }
+}
 
 set out [open $report_file w]
 puts $out [join $report \n]

@@ -108,8 +108,14 @@ MEMORY_CLOCK_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/memory_
 .PHONY: memory-clocks
 
 $(MEMORY_CLOCK_REPORTS): $(REPORT_DIR)/memory_clocks_%.txt: $(REPORT_ROUTED) scripts/memory_clocks.tcl \
-    flow/corner_session.tcl constraints/func.sdc $(FLOW_COMMON)
+    flow/corner_session.tcl flow/memory_gates.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call corner_report,memory_clocks,memory-clocks,MEMORY_CLOCKS)
+
+# The compact version's FF report takes each pin's setup cap from the SS report.
+ifeq ($(LAYOUT),compact)
+$(REPORT_DIR)/memory_clocks_ff.txt: $(REPORT_DIR)/memory_clocks_ss.txt
+$(REPORT_DIR)/memory_clocks_ff.txt: export MEMORY_CLOCKS_SETUP = $(REPORT_DIR)/memory_clocks_ss.txt
+endif
 
 memory-clocks: $(MEMORY_CLOCK_REPORTS)
 	@for report in $^; do echo; cat $$report; done
