@@ -93,8 +93,6 @@ GRADE_SETTINGS := flow/compact.tcl
 GRADE_INCLUDES := flow/lp.tcl
 GRADE_PERIOD := $(LP_PERIOD)
 SLICE_TABLE := flow/slices_compact.tsv
-# the routed layout with its memory clock leads trimmed, which the hold ECO stage starts from
-MEMORY_TRIM_DIR := $(COMPACT_DIR)/trim
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
 RTL ?= $(call design_files,$(LP_DESIGN))
 else

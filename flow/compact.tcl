@@ -30,23 +30,13 @@ set slice_table flow/slices_compact.tsv
 # placement
 set placement_density 0.70
 
-# clock trees
-# Each memory clock pin leads the mean of its driving flip-flops at FF by its hold need: the lead at
-# which the worst hold path into its sampled inputs keeps memory_hold_margin, and at least
-# memory_lead_floor. The margin is the routed hold repair's 5 ps plus the band in which it pads ends
-# that meet hold narrowly, up to 13.6 ps on the first routed layout, so that no repair buffers a
-# memory input.
+# memory clocks
+# The tree stage hangs the memory gates as in the low-power version, closest to memory_clock_lead.
+# The memory clock report holds each pin's lead against its hold need, the lead at which the worst
+# hold path into its sampled inputs keeps memory_hold_margin and at least memory_lead_floor, and
+# against its cap, the lead at which the worst setup path into them at SS keeps memory_setup_margin.
+# The margin is the routed hold repair's 5 ps plus the band in which it pads ends that meet hold
+# narrowly, up to 13.6 ps on the first routed layout.
 set memory_lead_floor 25
-set memory_lead_plan need
 set memory_hold_margin 14
-# The setup into a memory at SS caps the lead, with this much setup slack left.
 set memory_setup_margin 20
-# The tree stage hangs each gate for the need plus this allowance. The first routed layout missed
-# its planned leads by -7.4 to +9.3 ps. A lead that comes out long is trimmed on the routed layout
-# with a buffer, one that comes out short costs a level, but every level up puts the gate's wire on
-# a larger tap net and delays the flip-flops below it.
-set memory_lead_allowance 6
-# The routed trim leaves a lead alone within memory_trim_band of its need, and otherwise buffers the
-# gate's clock down to no less than memory_trim_guard above the need, for the buffer's own wires.
-set memory_trim_band 6
-set memory_trim_guard 2

@@ -27,12 +27,10 @@ handoff-lp: lp-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=lp
 
 # The hold ECO on the routed database, saved as the routed stage of its own folder, for the
-# low-power version and its compact version, which starts from its trimmed memory clocks. The rules
-# are read with the part's folders alone.
+# low-power version and its compact version. The rules are read with the part's folders alone.
 ifneq ($(filter lp compact,$(LAYOUT)),)
 .PHONY: lp-hold
-HOLD_ECO_FROM := $(if $(MEMORY_TRIM_DIR),$(MEMORY_TRIM_DIR),$(FLOW_DIR))/detail_route.odb
-HOLD_ECO_INPUTS := $(HOLD_ECO_FROM) flow/hold_eco.tcl flow/routed_report.tcl flow/corner_session.tcl \
+HOLD_ECO_INPUTS := $(FLOW_DIR)/detail_route.odb flow/hold_eco.tcl flow/routed_report.tcl flow/corner_session.tcl \
     $(ROUTE_COMMON) constraints/func.sdc
 $(ROUTED_DIR)/hold_eco.sum: $(HOLD_ECO_INPUTS) FORCE
 	$(call content_sum,$@,$(HOLD_ECO_INPUTS),$(TOOL_VERSIONS) $(THREADS)$(SUM_GRADE))
@@ -40,7 +38,7 @@ $(ROUTED_DIR)/hold_eco.sum: $(HOLD_ECO_INPUTS) FORCE
 $(ROUTED_DIR)/detail_route.odb: $(ROUTED_DIR)/hold_eco.sum
 	@echo "stage hold_eco"
 	@start=$$(date +%s); \
-	HOLD_ECO_START=$(HOLD_ECO_FROM) HOLD_ECO_FOLDER=$(ROUTED_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
+	HOLD_ECO_START=$(FLOW_DIR)/detail_route.odb HOLD_ECO_FOLDER=$(ROUTED_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
 	    $(ROUTER) flow/hold_eco.tcl > $(ROUTED_DIR)/hold_eco.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(ROUTED_DIR)/hold_eco.log | tail -20; rm -f $@; exit 1; }; \
 	FLOW_FOLDER=$(ROUTED_DIR) FLOW_GRADE=$(GRADE_SETTINGS) $(ROUTER) flow/routed_report.tcl > $(ROUTED_DIR)/report.log 2>&1 \

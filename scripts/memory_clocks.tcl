@@ -23,8 +23,8 @@ set report [list "# memory_clocks, corner $tag, routed layout $routed" \
                 "# latency midway between early and late arrival of the rising edge, ps; lead: driver mean less pin" \
                 [format "# %-22s %-28s %8s %7s %8s %8s %8s %7s" pin gate latency drivers low mean high lead]]
 
-# The compact version's hang each gate for its hold need: the lines add the worst hold and setup
-# slack into the sampled inputs and the hold buffers in front of them.
+# For a part that states the hold need (memory_lead_floor in its settings), the lines add the worst
+# hold and setup slack into the sampled inputs and the hold buffers in front of them.
 set needs [info exists memory_lead_floor]
 if {$needs} {
     lset report end "[lindex $report end] [format "%7s %7s %7s" hold setup buffers]"
