@@ -46,7 +46,8 @@ proc put {wrapper x y} {
             set x [expr {$x - $site_width}]
         }
         # A part that names the phases of the pin edge against the period of sites and tracks steps
-        # on down, three sites at a time so that the M3 track keeps its place, to the first of them.
+        # on down, three sites at a time, to the first of them. Each phase named has the M3 track
+        # 0.027 um east of the edge, as the step above gives it.
         if {[info exists ::pin_edge_phases]} {
             set period [ord::microns_to_dbu $::pin_edge_period]
             set phases [lmap phase $::pin_edge_phases { ord::microns_to_dbu $phase }]
