@@ -93,6 +93,8 @@ GRADE_SETTINGS := flow/compact.tcl
 GRADE_INCLUDES := flow/lp.tcl
 GRADE_PERIOD := $(LP_PERIOD)
 SLICE_TABLE := flow/slices_compact.tsv
+# the routed picture at the scale of release 1.3's, whose die is 201.474 um wide
+PICTURE_SCALE_WIDTH := 201.474
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
 RTL ?= $(call design_files,$(LP_DESIGN))
 else
@@ -228,7 +230,7 @@ picture: $(FLOW_DIR)/layout.png
 # picture of the routed layout, its cells coloured by unit, drawn by KLayout
 $(ROUTED_DIR)/layout_routed.png: $(ROUTED_DIR)/detail_route.odb flow/picture_units.py flow/units.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py \
-	    -rd def_file=$(ROUTED_DIR)/detail_route.def -rd image_file=$@ \
+	    -rd def_file=$(ROUTED_DIR)/detail_route.def -rd image_file=$@ $(if $(PICTURE_SCALE_WIDTH),-rd scale_width=$(PICTURE_SCALE_WIDTH)) \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ROUTED_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(ROUTED_DIR)/picture_routed.log; exit 1; }
 

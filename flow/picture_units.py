@@ -156,7 +156,9 @@ for (column, row), value in sorted(density.items(), key=lambda item: -item[1])[:
 width = 1150
 margin_left = margin_right = 80
 margin_top = 44
-scale = (width - margin_left - margin_right) / (die[2] - die[0])
+# A picture to be set beside another part's may take that part's die width, so both share a scale.
+scale_width = float(globals().get("scale_width") or (die[2] - die[0]))
+scale = (width - margin_left - margin_right) / scale_width
 die_height = (die[3] - die[1]) * scale
 legend_top = margin_top + die_height + 46
 legend_rows = 3
