@@ -9,10 +9,11 @@ foreach file [list $liberty_file $def_file $ports_file] {
     if {![file exists $file]} { fail "$file is missing" }
 }
 
-# The Liberty margin of an edge may differ from the netlist's port slack by this much, in ps. The
-# view has no credit for the clock path that launch and capture share, and it interpolates its
-# tables at other slews.
-set model_tolerance 10.0
+# The Liberty margin of an edge may differ from the netlist's port slack without the credit for the
+# clock path that launch and capture share by this much, in ps, since the view interpolates its
+# tables at other slews. The view cannot hold that credit, which counts from a reference pin inside
+# the block, so it is given apart: the view is pessimistic by it.
+set model_tolerance 5.0
 
 # take the budgets and slack of the netlist's functional run
 set in [open $ports_file]
@@ -180,10 +181,15 @@ dict for {group entry} $groups {
         set hold [expr {min($hold, [get_property $port slack_min])}]
     }
     set needs [expr {$period - $uncertainty - $budget - $setup}]
-    set flat_setup [dict get $entry setup]
-    set flat_hold [dict get $entry hold]
-    lappend rows [format "%-15s %-10s %7.0f %7.1f %8.1f %8.1f %8.1f %8.1f" $group $clock $budget $needs \
-                      $setup $flat_setup $hold $flat_hold]
+    foreach key {setup hold plain_setup plain_hold} {
+        if {![dict exists $entry $key]} { fail "$ports_file gives the $group no $key slack" }
+    }
+    set flat_setup [dict get $entry plain_setup]
+    set flat_hold [dict get $entry plain_hold]
+    set credit_setup [expr {[dict get $entry setup] - $flat_setup}]
+    set credit_hold [expr {[dict get $entry hold] - $flat_hold}]
+    lappend rows [format "%-15s %-10s %7.0f %7.1f %8.1f %8.1f %7.1f %8.1f %8.1f %7.1f" $group $clock $budget $needs \
+                      $setup $flat_setup $credit_setup $hold $flat_hold $credit_hold]
     if {$setup < 0 || $hold < 0} { lappend failures "the $group miss their budget by the view" }
     foreach {name view flat} [list setup $setup $flat_setup hold $hold $flat_hold] {
         if {abs($view - $flat) > $model_tolerance} {
@@ -192,8 +198,8 @@ dict for {group entry} $groups {
         }
     }
 }
-puts "readback liberty: port timing at SS against the budgets, in ps"
-puts [format "readback liberty: %-15s %-10s %7s %7s %8s %8s %8s %8s" edge clock budget needs setup netlist hold netlist]
+puts "readback liberty: port timing at SS against the budgets, in ps; netlist without the shared clock path's credit, and the credit"
+puts [format "readback liberty: %-15s %-10s %7s %7s %8s %8s %7s %8s %8s %7s" edge clock budget needs setup netlist credit hold netlist credit]
 foreach row $rows { puts "readback liberty: $row" }
 foreach failure $failures { puts "ERROR: $failure" }
 if {[llength $failures]} { exit 1 }

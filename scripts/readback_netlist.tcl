@@ -182,10 +182,23 @@ if {$mode eq "func"} {
             }
             if {![llength $names]} continue
             lassign $group_budget clock delay
+
+            # the same slack without the credit for the clock path that launch and capture share,
+            # which a timing view cannot hold
+            set ::sta_crpr_enabled 0
+            set plain_setup 1e9
+            set plain_hold 1e9
+            foreach name $names {
+                set port [get_ports $name]
+                set plain_setup [expr {min($plain_setup, [get_property $port slack_max])}]
+                set plain_hold [expr {min($plain_hold, [get_property $port slack_min])}]
+            }
+            set ::sta_crpr_enabled 1
             dict set groups "$edge ${direction}s" [dict create direction $direction clock $clock budget $delay \
-                                                        ports $names setup $setup_slack hold $hold_slack]
-            puts [format "readback netlist: %s %ss, %d ports on %s, budget %.0f ps, setup slack %.2f ps, hold slack %.2f ps" \
-                      $edge $direction [llength $names] $clock $delay $setup_slack $hold_slack]
+                                                        ports $names setup $setup_slack hold $hold_slack \
+                                                        plain_setup $plain_setup plain_hold $plain_hold]
+            puts [format "readback netlist: %s %ss, %d ports on %s, budget %.0f ps, setup slack %.2f ps, hold slack %.2f ps; without the shared clock path's credit %.2f and %.2f ps" \
+                      $edge $direction [llength $names] $clock $delay $setup_slack $hold_slack $plain_setup $plain_hold]
         }
     }
     set out [open $folder/ports_$mode.txt w]
