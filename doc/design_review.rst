@@ -429,3 +429,98 @@ hold repair and recorded sign-off run (r31).
        FF loaded alone and routes only the changed nets: 286 buffers, hold
        +8.4 ps in sign-off.
      - ``make lp-hold LAYOUT=lp`` and the sign-off hold (r31)
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (the compact version) lists findings 1 to 4 below,
+each with its failing case and the fix that the release carries. Findings
+5 and 6 are not in the plan's review and were found while the part was
+built. The
+runs named here are the part's floorplan and placement record (r35), its
+memory clocks and tree (r36), its recorded sign-off run (r37), ``make
+signoff-compact`` from a fresh clone (r38) and the release run (r39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan's density of 58% before the trees is an average over the
+       core. With the columns at the widths of release 1.3, the middle band
+       between the capture and output columns holds about 6,194 µm² of
+       routed cells in 8,434 µm², about 69% before the trees and 73%
+       routed. That is above release 1.3's placement density of 0.62, so
+       global placement spreads lane and FMA logic away from their slices.
+     - medium
+     - The columns and bands are sized from a table of cell area by band
+       and unit, and the placement density is set from the densest band
+       (floorplan document, The compact version).
+     - the part's placement and routed layout (r35)
+   * - 2
+     - The channel rule of the floorplan check, read on the routed layout,
+       meets fillers in every channel. It would fail on every routed
+       layout, so its fault could not be told from a clean one.
+     - medium
+     - The rule admits fillers and taps by their cell class, and the fault
+       puts a logic cell into a channel.
+     - ``make check-channels LAYOUT=compact`` and its fault (r37, r39)
+   * - 3
+     - The plan clocks each memory pin 25 to 35 ps ahead of the flip-flops
+       that drive it. That window is narrower than one level step of the
+       register tree, 10 to 20 ps, so choosing the level of each gate
+       cannot hit it.
+     - medium
+     - Tried and not kept. A plan for each pin's hold need with an
+       allowance, and a stage that trims the routed leads with clock
+       buffers, each left the flip-flop tree or the hold buffers worse, and
+       the trim missed its plan by up to 21 ps once its nets were routed.
+       The part keeps release 1.3's level choice; ``make memory-clocks``
+       reports each pin against its hold need and setup cap, and the six
+       pins short of 25 ps are listed.
+     - trials and the kept layout's leads (r36)
+   * - 4
+     - The plan once gave the die as 182.25 × 121.50 µm, where the formula
+       fits the width to the area. Its goal of 22,300 µm² left room for
+       about 70 µm² more cell area, and the outline check's 3:2 tolerance
+       of one row is smaller than the formula's rounding, so the check
+       could fail a die that the formula gives.
+     - low
+     - The die is the formula's, 182.358 × 121.500 µm. The die goal is
+       22,400 µm², which holds up to about 8,790 µm² of standard cells at
+       65%, and the outline check's 3:2 tolerance is widened to the
+       formula's rounding.
+     - the die area goal and ``make check-outline LAYOUT=compact`` (r37)
+   * - 5
+     - The floorplan document put the miss of the tree's skew target in
+       the grade and the low-power version down to gated branches that the
+       tree builder balances each on its own. The router reports that
+       ``-balance_levels`` changes nothing, because the branches behind
+       gates are already balanced against the rest of the tree, and it
+       gives the builder's skew as 18.0 ps with about 20.8 ps that routing
+       may add.
+     - low
+     - The floorplan document (Clock trees) gives the router's account of
+       the skew. The part's tree built with ``-balance_levels`` came out
+       byte-identical, and its skew at SS is 30.2 ps, a miss of 0.2 ps that
+       the README lists.
+     - the tree stage's log (r36)
+   * - 6
+     - The read-back of the Liberty views compared each edge's margin by
+       the view with the netlist's port slack within 10 ps. That slack
+       carries a credit for the clock path that the launching registers
+       share with the budgets' reference pin, which no timing view can
+       hold, so the compact version's ``layer_*`` outputs missed the
+       tolerance by the credit alone (24.1 ps of setup, 27.3 ps of hold),
+       as the grade's had (13.5 ps).
+     - low
+     - The netlist run also gives each edge's slack without the credit,
+       the view must lie within 5 ps of that, and the credit is printed
+       apart as the view's pessimism (integration notes, The compact
+       version).
+     - ``make handoff-readback LAYOUT=compact`` (r37)

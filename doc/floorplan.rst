@@ -56,8 +56,12 @@ The outline is fixed at the RTL freeze candidate, commit 6f847c1. Its netlist
 width to height 1.5014) at 53.0%. The floorplan stage now takes that die
 from ``frozen_die`` in the settings and prints what 53% would give, so that a
 later netlist changes the utilization and not the outline. The outline check
-(``make check-outline``) holds the die at 3:2 within one row and the starting
-utilization at 53% within half a point.
+(``make check-outline``) holds the die at 3:2 within 0.290 µm and the starting
+utilization at 53% within half a point. The limit is the most that the
+rounding can leave: a core height rounded by up to half a row moves the die
+height one way and, through the fitted width, two thirds of the die width
+about as far the other way, and the width's rounding to sites adds a third
+of a site.
 
 Memories
 --------
@@ -491,17 +495,22 @@ Registers on port paths must lie within 30 ps of the mean arrival of their
 clock.
 
 The tree of release 1.0 meets its target of 30 ps, but those of the grade
-and of the low-power version miss it. The skew is the spread of the clock
-latency over all flip-flops of a clock (Skew figures). Nearly every
-flip-flop passes one or two levels of clock gates on its way from the port
-(its unit's gate, a register-enable gate that synthesis inferred, or
-both), with LVT and SLVT gates mixed. Below each gate the tree builder
-balances the gated branch on its own, so the branches end at latencies
-that the builder does not match with each other. Release 1.0's tree happened to
-give 26.8 ps at SS, the grade's gives 33.1 ps and the builds of the
-low-power version 35 to 38 ps. On the low-power version the tree
-builder's skew bound set to 20 and to 12 ps gave 42.6 and 42.3 ps (run r30), so a
-tighter bound does not mend it. The README lists the miss of each part.
+and of the low-power version miss it, and the compact version's by 0.2 ps.
+The skew is the spread of the clock latency over all flip-flops of a clock
+(Skew figures). Nearly every flip-flop passes one or two levels of clock
+gates on its way from the port (its unit's gate, a register-enable gate that
+synthesis inferred, or both), with LVT and SLVT gates mixed. Release 1.0's
+tree happened to give 26.8 ps at SS, the grade's gives 33.1 ps, the builds
+of the low-power version 35 to 38 ps and the compact version 30.2 ps. On the
+low-power version the tree builder's skew bound set to 20 and to 12 ps gave
+42.6 and 42.3 ps (run r30), so a tighter bound does not mend it. This
+document gave the cause as gated branches that the builder balances each on
+its own. The compact version's run r36 shows otherwise: the builder balances
+the branches behind gates against the rest of the tree (its
+``-balance_levels`` option changes nothing), its own tree is within 18 ps,
+and the rest comes after it, from the memory gates hung on the tree, the
+repair and the routed wires (The compact version, below). The README lists
+the miss of each part.
 The port registers, which the budgets depend on, have a limit of their
 own, 30 ps from the mean arrival, which the grade meets with 13.2 ps.
 
@@ -526,7 +535,12 @@ memories, which their pins face. The floorplan check reads the placement,
 before the gates are moved there, so its channel rule never sees them.
 After the tree stage the same channels also hold the 136 tie cells of the
 power memories' write masks, in releases 1.0, 1.1 and 1.2 as in the
-low-power version, and no check after placement looks at the channels.
+low-power version. ``make check-channels`` reads the routed layout, takes
+each channel as the gap between two power memories from their bottom edge to
+the core's top, and lets in only these gates, the buffers and inverters on
+memory pins, the hold buffers, the buffers of the clock tree and the timing
+repair, tie cells, fillers and taps. It names every other cell and prints
+what stands in each channel by kind.
 
 The macros ask for 50 ps of hold, and a flip-flop that drives a memory input
 launches in about 35 ps at FF. A memory clock balanced with the flip-flops,
@@ -1065,6 +1079,270 @@ and y from the die's lower-left corner):
      - 82 to 85%
      - north-east
      - beam power and ranker 93 to 95%
+
+Density by band
+---------------
+
+``make band-table LAYOUT=compact`` reports, for each band of the floorplan,
+the standard-cell area that the plan gives it against the area that it
+leaves free, and the cell area that placement put there. The bands are read
+from ``flow/bands_compact.tsv``, or ``flow/bands_lp.tsv`` with
+``LAYOUT=lp``. Each line gives a band's name, its corners in µm from the
+die's lower-left corner and the units planned for it, as ``unit`` or
+``unit:share`` items separated by commas. The units are those of the picture
+above, with beam power and the ranker, the two scalers, the registers and
+the reset control, the inverse sequencer and the Gram conversion, and each
+memory's wrapper apart. The shares of every unit must add up to 1 over all
+bands.
+
+The free area of a band is its area in the core less the memories with their
+halos and the two channels between the power memories. The channels are the
+DEF's placement blockages, or, in a DEF without them, the gaps between the
+power memories from the core's top edge down by a memory's height, as the
+macros stage draws them. The planned area is each unit's netlist area times
+its share, and the placed area is that of the cells whose centre lies in the
+band, by unit. Taps and end caps are listed apart and left out of both
+densities, and fillers are never counted. Clock, scan hold and fan-out
+buffers belong to no unit, so they count in the placed area but are never
+planned. The report ends with the share of each unit's area that lies in
+each band, from which a band file's shares can be set.
+
+``BAND_STAGE`` chooses the layout: a stage name (``detail_place`` by default)
+reads that stage's DEF, and ``routed`` reads the routed layout's
+``final.def``. The report is written to
+``build/LAYOUT/reports/bands_STAGE.txt``. It fails on a band that names no
+unit of the netlist, on shares that do not add up to 1, on overlapping bands,
+and on a DEF that cannot be read or whose components do not match its
+declared count. ``python3 scripts/band_table.py --plan`` gives the planned
+part alone, from a DEF whose standard cells are not placed yet, such as the
+macros stage's.
+
+The compact version
+-------------------
+
+Release 1.4 lays out the low-power version's netlist afresh in an outline
+of its own (specification, The compact version). Everything above holds for
+it except what this section sets again. ``flow/compact.tcl`` reads the
+low-power version's settings and changes only the outline and what follows
+from it.
+
+Die
+^^^
+
+The floorplan stage takes the die from the formula (Die) at 65% with the
+part's netlist, which is byte-identical to the low-power version's: 8,641.3
+µm² of standard cells with the scan flip-flops, 4,844.4 µm² of memories and
+about 2,604 taps. That gives a core of 178.038 × 117.180 µm (434 rows) and a
+die of 182.358 × 121.500 µm, or 22,156.5 µm² against release 1.3's
+27,035.8 µm². The die is 0.072 µm off two thirds of its width, and the
+outline check reads a starting utilization of 65.11% with the taps that the
+layout holds.
+
+Memories
+^^^^^^^^
+
+The memories keep their orientations and pin sides, and the macros stage
+places them by the rules of release 1.3 (Memories) in the new core. The
+north row (estimate memories, writer channel and power memories) keeps its
+x places and comes 12.672 µm lower with the core's top. The staging
+memories keep their x places east of the capture column and stay centred
+on the lower middle band, 6.192 and 6.480 µm lower. Two memories move with
+the narrower core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Place (µm, lower-left corner)
+     - Rule
+     - Pin edge phase (µm)
+   * - coefficient_ram
+     - 157.086, 25.920
+     - west of the output scaler column, centred on the middle band
+     - 0.270
+   * - gram_ram
+     - 112.158, 12.960
+     - at 62% of the core width on the south strip
+     - 0.270
+
+Placed by the rule alone, coefficient_ram's pin edge would fall at a phase
+of 0.054 µm against the 0.432 µm period of sites and tracks and gram_ram's
+at 0.162 µm, phases that no routed run has met (Memories). The part's
+settings therefore name the phases that routed clean, 0.270 and 0.378 µm,
+and the macros stage steps each west-facing memory down three sites at a
+time until its edge reaches one of them; both phases keep the M3 track
+0.027 µm east of the edge. The coefficient memory went down 0.648 µm (four steps)
+and the Gram memory 0.324 µm (two).
+
+Bands and columns
+^^^^^^^^^^^^^^^^^
+
+The logic's area does not shrink with the core, so the bands are sized from
+a table of the netlist's cell area by unit against the area that each band
+leaves (``make band-table LAYOUT=compact``, bands in
+``flow/bands_compact.tsv``, Density by band). At release 1.3's column widths
+the middle band, between the capture column and coefficient_ram, would
+have to hold the lanes, the lane sequencer, the FMA, the inverse sequencer
+and the Gram conversion at 69.5% of its free area before the trees, while
+the output scaler column of 24.3 µm would be under a third full and the
+capture column under a third (run r35):
+
+.. list-table:: Planned density before the trees, placement at 0.62 and 0.70 (run r35)
+   :header-rows: 1
+
+   * - Band
+     - Release 1.3's widths, planned
+     - Placed at 0.62
+     - Part, planned
+     - Placed at 0.70
+   * - writer channel
+     - 62.4%
+     - 57.8%
+     - 62.3%
+     - 64.0%
+   * - north-east
+     - 53.5%
+     - 57.7%
+     - 53.3%
+     - 52.7%
+   * - capture column
+     - 29.1%
+     - 42.5%
+     - 29.2%
+     - 29.9%
+   * - middle band
+     - 69.9%
+     - 61.4%
+     - 63.9%
+     - 64.4%
+   * - output scaler column
+     - 29.9%
+     - 56.2%
+     - 45.8%
+     - 49.0%
+
+The part narrows the output scaler column from 24.3 to 14.04 µm (260
+sites), about the output scaler's 542 µm² at a density of 0.70 over the
+middle band's 59.6 µm of height, and gives the 10.26 µm to the middle band.
+With the part of the inverse sequencer that lies below coefficient_ram, the
+column then plans at 46%. The lane sequencer is free to take the strip
+below the power memories, which is in the north-east band, and the plan
+gives a fifth of it there. The writer channel keeps its 21.6 µm: its
+read registers and row assembly (about 1,000 flip-flops) filled it to 72%
+in release 1.0, up to 97% in its densest bins, and the estimate memories'
+pins face it, so it cannot give up width. The capture column keeps 16.2 µm
+so that its rows beside the staging memories take taps, the power memories'
+channels keep 5.4 µm for their pins' buffers and gates, and the south strip
+keeps 10.8 µm, below gram_ram.
+
+Global placement spreads cells to its target density in every bin, so a
+band planned above that density loses logic to its neighbours. Release
+1.3's 0.62 is above its average of 45% but below the part's middle band, and
+with it the placement put 61% in the middle band and pushed lane and FMA
+logic into the capture and scaler columns (43% and 56% placed against 29%
+and 30% planned), 33.7 ps short of setup at SS. The part takes the density
+from its densest band instead: 0.70, the middle band's planned 64% with room
+for the 2 to 3 points that the repair and the trees add (66.6% routed). The
+writer channel, denser still once routed (75%), keeps its logic through the
+estimate memories' pins on both its sides rather than through the density.
+
+Register slices
+^^^^^^^^^^^^^^^
+
+``flow/slices_compact.tsv`` sets every slice's place again as a share of the
+new core and checks it against the band it must stay in (heights below are
+from the core's lower edge). The capture slices keep their places in the
+capture column within a site and stand from 18% of the core height
+(21.06 µm), so that their 138 rows end at 58.32 µm, between the staging
+memories' ends. The lanes and the FMA keep release 1.3's shares: lane 0
+from 50% (58.59 µm) ends 0.29 µm below the estimate memories' halo, lane 1
+from 36% ends 5.67 µm below lane 0, and the FMA's 77 rows from 12% end at
+34.83 µm, below lane 1 and west of gram_ram. The ranker's 32 columns keep
+their x shares (66% to 97.8% of the width) but move from the north-east
+corner to below the power memories, at 66.7% and 73.5% of the height, so
+that the totals and the beams end 0.85 µm below the power memories' halos.
+
+Pins
+^^^^
+
+The part is no drop-in, so its pins stage places the pins for the new die,
+but on the same edges and in the same order along each edge as release
+1.3's abstract (``views/lp/mmse_detector.lef``, ``pin_order_abstract`` in
+the settings). It spreads each edge's pins evenly over that edge's stretch,
+each on the track nearest its share, and stops if the abstract and the
+netlist differ in the ports of an edge or two pins would share a track:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Stretch (µm along the edge)
+     - Pitch (µm)
+   * - west
+     - 140
+     - M4
+     - 12.960 to 72.540, the middle band
+     - 0.426
+   * - north
+     - 68
+     - M5
+     - 36.490 to 55.930, over the writer channel
+     - 0.286
+   * - east
+     - 76
+     - M4
+     - 12.960 to 72.540, the middle band
+     - 0.784
+   * - south
+     - 195
+     - M5
+     - 5.000 to 177.358, 5 µm clear of the corners
+     - 0.884
+
+Power grid
+^^^^^^^^^^
+
+The grid stage draws the same layers, widths and pitches over the new die
+(Power grid). M9 carries 50 VDD and 49 VSS straps, the part's supply pins,
+and M8 59 strap pieces. The taps follow the rows at the same distance,
+3,342 (release 1.3: 3,639) of them with the row ends.
+
+Memory clocks and the tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage hangs the 16 memory gates as in the low-power version,
+closest to a 30 ps lead at FF (Memory clocks of the low-power version).
+``make memory-clocks LAYOUT=compact`` reports, besides each pin's latency
+and lead at SS, TT and FF, the worst hold and setup slack into the pin's
+sampled inputs, the hold buffers in front of each memory, and at FF each
+pin against its hold need (the lead at which the worst hold path keeps
+14 ps, the routed repair's 5 ps and the band in which it pads, at least
+25 ps) and its setup cap (the lead at which the worst setup path at SS
+keeps 20 ps). The leads come out at 15.2 to 43.9 ps at FF, six pins short
+of 25 ps (power memories and staging_ram1's read pin), none near its cap,
+and 562 of the 2,988 hold buffers stand in front of the memories, 440 of
+them at the estimate memories (run r36). The need is read on the repaired
+layout, so it shows where a pin sits against the floor rather than what the
+unbuffered paths would ask.
+
+A plan for each pin's hold need with an allowance for the estimate, and a
+stage that trims the routed leads with clock buffers, were tried and not
+kept (run r36): hanging the gates higher put their wires on larger tap nets
+and took the flip-flop tree's skew from 30 to 39 ps, and the routed trim's
+plans missed by up to 21 ps once its changed nets were routed.
+
+The flip-flop tree misses its 30 ps target by 0.2 ps at SS (30.2 ps in
+sign-off). Clock trees (above) gave the cause as gated branches that the
+tree builder balances each on its own. That is not so: the builder's
+``-balance_levels`` option leaves the tree byte for byte as it is, and the
+router reports that branches behind gates are always balanced against the
+rest of the tree. The builder's own tree is within 18 ps, and it expects up
+to 20.8 ps more from what follows it: the memory gates hung on the tree, the
+repair's resizing and buffers, and the routed wires. The trials of run r36
+moved the skew between 30 and 52 ps through the memory gates' levels and two
+memories' places alone.
 
 Running the flow
 ----------------

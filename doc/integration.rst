@@ -693,3 +693,175 @@ other flip-flops in another order than release 1.1's chains, so scan
 patterns must be generated from the part's own netlist. Shift the chains
 as for release 1.1. The memory gates take ``scan_en`` as their test
 enable, so each memory takes every shift edge as before.
+
+The compact version
+-------------------
+
+Release 1.4 adds a compact version of the low-power part of release 1.3.
+It has the netlist, function, ports, memories, period, modes, scan ports
+and port budgets of release 1.3 in a die of 182.358 × 121.500 µm,
+22,156.5 µm² against 27,035.8 µm² (specification, The compact version). It
+takes the same 10,022 cycles a PRB on the workload, cycle for cycle as
+release 1.3. The part is not a drop-in for release 1.1 or 1.3. Its outline,
+pin places, supply straps, clock trees and scan chains are its own, so
+``make check-dropin`` does not apply to it, and you must place it from its
+own views. They are in ``views/compact``, and ``make handoff-compact``
+writes all of them into ``build/compact/handoff``.
+
+Every signal pin keeps the edge, the layer and the shape that it has in
+release 1.3, and the pins follow each other along each edge in the order of
+release 1.3, which is that of release 1.1. Only their places change. The
+pins stage spreads each edge's pins evenly over a stretch of the new
+edge and puts each one on a routing track, so neighbours lie one of two
+track multiples apart. The table gives the pin centres, measured from the
+die's lower-left corner, as in ``views/compact/mmse_detector.lef``.
+
+.. list-table:: Pins of the compact version
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Place along the edge (µm)
+     - Pitch (µm)
+   * - West
+     - ``sample_*``
+     - 140
+     - M4
+     - y = 13.164 to 72.348
+     - 0.426 on average (0.384 or 0.432)
+   * - North
+     - ``estimate_*``
+     - 68
+     - M5
+     - x = 36.636 to 55.788
+     - 0.286 on average (0.240 or 0.288)
+   * - East
+     - ``layer_*``
+     - 76
+     - M4
+     - y = 13.356 to 72.156
+     - 0.784 on average (0.768 or 0.816)
+   * - South
+     - ``ahb_*``, ``scan_*``, both clocks and both resets
+     - 195
+     - M5
+     - x = 5.436 to 176.892
+     - 0.884 on average (0.864 or 0.912)
+
+On the south edge the ``ahb_*`` pins lie from x = 5.436 to 115.020 µm and
+the ``scan_*`` pins from 13.404 to 176.892 µm, interleaved as in release
+1.3. The clock and reset pins are at x = 68.220 (``fabric_clk``), 79.692
+(``fabric_rst_n``), 100.908 (``core_rst_n``) and 119.484 µm
+(``core_clk``). ``make port-clocks LAYOUT=compact`` reads the same places
+from the routed layout.
+
+The supply straps are those of release 1.3 laid over the new die: M9
+straps 0.8 µm wide, with VDD and VSS alternating every 1.8 µm at a pitch
+of 3.6 µm a net. The smaller die has 50 VDD straps and 49 VSS straps where
+release 1.3 has 55 of each, and your grid must reach and feed every one of
+them through V9, as for release 1.1 (Power).
+
+.. list-table:: Supply straps of the compact version
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width
+     - Strap centres (µm)
+     - Straps
+     - Extent (µm)
+   * - VDD
+     - M9
+     - 0.8 µm
+     - x = 3.06 + 3.6 k, for k = 0 to 49
+     - 50
+     - y = 2.151 to 119.349
+   * - VSS
+     - M9
+     - 0.8 µm
+     - x = 4.86 + 3.6 k, for k = 0 to 48
+     - 49
+     - y = 2.120 to 119.380
+
+The part's clock trees are built afresh for its placement, and no bound
+ties their mean insertion delays to those of release 1.3. Balance the
+flip-flops on your side of each port to the part's own figures below, not
+to those of release 1.3, taking each clock pin as a sink whose insertion
+delay is the mean for the corner that you time. The figures were measured
+by ``make port-clocks LAYOUT=compact`` on the part's routed layout
+(run r37).
+
+.. list-table:: Mean insertion delay of the compact version (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Part
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - release 1.3
+     - 211.0
+     - 161.9
+     - 135.7
+   * - core_clk
+     - compact version
+     - 211.0
+     - 160.8
+     - 134.1
+   * - fabric_clk
+     - release 1.3
+     - 72.7
+     - 55.1
+     - 45.5
+   * - fabric_clk
+     - compact version
+     - 71.8
+     - 54.0
+     - 44.1
+
+Every port register of the part lies within 9.6 ps of its clock's mean
+arrival at SS (the ``sample_*`` inputs), where the limit is 30 ps. The
+port budgets and the other timing of the port tables above hold for the
+part unchanged, each core scan port with 470 ps in functional use, and
+they count from the part's own mean arrival.
+
+The Liberty views time each port from the clock port alone. In the
+netlist the budgets count from a reference pin inside the block at the
+mean arrival, and a launching register that shares clock buffers with that
+pin gets a credit for the shared path, which no timing view can hold. The
+part's views are therefore pessimistic by that credit: by 24.1 ps of setup
+and 27.3 ps of hold margin on the ``layer_*`` outputs, and by 5.8 to
+7.3 ps on the other outputs (``make handoff-readback LAYOUT=compact``,
+run r37). Where the SoC's own timing of those paths is short by less than
+that, time them against the part's netlist and SPEF.
+
+.. list-table:: Power and drop of the compact version
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Compact version
+   * - Power at TT on the workload
+     - 32.8 mW
+     - 32.6 mW (run r37)
+   * - Static drop, VDD
+     - 0.68%
+     - 0.68%
+   * - Static drop, VSS
+     - 0.63%
+     - 0.59%
+
+The drop is taken at the part's power at TT on the workload, with the
+specification's macro power added, and with each net fed at all of its M9
+straps. The drop of your grid up to the straps adds to it within the 2%
+limit.
+
+The flow stitches the part's scan chains afresh from its placement, 48
+chains of at most 300 flip-flops with the fabric_clk chain last, as in
+release 1.3. They are listed in ``build/compact/flow/scan_chains.txt`` and
+hold other flip-flops in another order than the chains of release 1.3, so
+scan patterns must be generated again from the part's own netlist. Shift
+the chains as for release 1.1.

@@ -973,3 +973,98 @@ took every edge with the same unknown requests. The first core reset
 shuts the gates as above, and nothing written before it is used after it,
 because every memory word is written before its value is used and the
 totals-valid flag restarts the power totals.
+
+The compact version
+-------------------
+
+Release 1.4 adds a compact version of the low-power part of release 1.3.
+It has the function, ports, memories, period, modes and scan ports of
+release 1.3 and the same sources (``rtl/`` with ``eco/rtl.patch`` and
+``lp/rtl.patch``). It is synthesized with the same settings at 941 ps, and
+its netlist is byte-identical to that of the low-power version. Only the
+outline differs. The part is laid out afresh in a smaller 3:2 die, and only
+what follows from the outline changes:
+
+* the abstract, whose pins stay on the same edges and in the same order as
+  in release 1.3 and are spread along the shorter edges
+* the M9 supply straps, at the pitch of release 1.3 over the smaller die
+* the placement, with the memories, columns and bands fitted to the new
+  core
+* the clock trees, and with them the mean insertion delays to which the
+  port budgets refer
+* the scan chains, stitched again from the new placement
+
+The part is therefore not a drop-in for release 1.1 or 1.3. Releases 1.0
+to 1.3 stay as they are, and each builds and signs off as before.
+
+The SoC carries six instances, so every square micron of the block counts
+six times on the SoC. Releases 1.0 to 1.3 keep the outline that was fixed
+at the RTL freeze, sized at 53% starting utilization, in which the standard
+cells fill about 42% of the core that the memories leave (floorplan
+document, Die). The compact version sizes its die with the floorplan
+document's formula at 65% instead. The formula rounds the core height to
+whole rows and fits the width to the area. For the part's netlist, with
+8,641.3 µm² of standard cells after the scan swap, 4,844.4 µm² of memories
+and about 2,604 taps, it gives the outline below.
+
+.. list-table:: Outline of the compact version
+   :header-rows: 1
+
+   * - Figure
+     - Compact version
+     - Release 1.3
+   * - Starting utilization
+     - 65%
+     - 53%
+   * - Core
+     - 178.038 × 117.180 µm
+     - 197.154 × 129.870 µm
+   * - Die
+     - 182.358 × 121.500 µm
+     - 201.474 × 134.190 µm
+   * - Die area
+     - 22,156.5 µm²
+     - 27,035.8 µm²
+   * - Standard cells in the core that the memories leave
+     - about 54%
+     - about 42%
+
+The die is 18.0% smaller than that of release 1.3. Each instance saves
+4,879 µm², and the SoC's six save about 29,300 µm².
+
+.. list-table:: Targets of the compact version
+   :header-rows: 1
+
+   * - Target
+     - Compact version
+     - Release 1.3
+   * - Die area
+     - at most 22,400 µm², a goal of the part's limits
+     - at most 27,036 µm², a goal of the part's limits
+   * - Outline
+     - 3:2, at 65% starting utilization within half a point
+     - 3:2, at 53% starting utilization within half a point, fixed at the
+       RTL freeze
+   * - core_clk period, functional mode
+     - 941 ps
+     - 941 ps
+   * - Power at TT on the workload, with the macro power of the limits
+     - at most 40 mW, a goal of the part's limits
+     - at most 40 mW, a goal of the part's limits
+   * - Cycles a PRB on the workload (bench_prb_cycles)
+     - at most 10,400
+     - at most 10,400
+   * - Drop-in for the outline and pins of release 1.1
+     - not required
+     - required
+   * - Every other target
+     - as release 1.3
+     -
+
+The die goal leaves room for a later netlist. At 65% it holds up to about
+8,790 µm² of standard cells, and for this netlist it fails any outline
+sized below about 64.4%.
+
+The function and the cycles are those of release 1.3. On the workload the
+testbench measures 10,022 cycles a PRB, and the run is cycle for cycle
+that of release 1.3.

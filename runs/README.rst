@@ -360,3 +360,36 @@ placement, without taps and memories.
      -
      -
      -
+   * - `r35 <r35_compact_floorplan.rst>`_
+     - 80d2803, 5310613
+     - the compact version's columns and placement density at placement,
+       and its first layout through the hold ECO
+     - +0.9 (placed); +20.1 routed
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 55,057
+     - 9,265
+   * - `r36 <r36_compact_memory_clocks.rst>`_
+     - cd66796, 5310613
+     - the compact version's memory clock leads and flip-flop tree, six
+       trials not kept
+     - +2.3 to +23.3 (trials, flow)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     -
+   * - `r37 <r37_compact_signoff_recorded.rst>`_
+     - 5310613
+     - recorded whole run of the compact version, faults stopped by a full
+       disk and run again alone
+     - +27.8 (sign-off)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0
+     - 55,057
+     - 9,265

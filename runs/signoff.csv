@@ -30,6 +30,21 @@ mmse_detector_1125,setup_slack_ns,0.021197
 mmse_detector_1125,synth_cells,48006
 mmse_detector_1125,timed_endpoints,56189
 mmse_detector_1125,wire_length_um,387593
+mmse_detector_compact,bench_prb_cycles,10022
+mmse_detector_compact,bench_prb_cycles_mixed,10022
+mmse_detector_compact,cell_area_um2,9264.7
+mmse_detector_compact,core_area_um2,20862.5
+mmse_detector_compact,die_area_um2,22156.5
+mmse_detector_compact,excepted_endpoints,498
+mmse_detector_compact,exceptions,16
+mmse_detector_compact,hold_slack_ns,0.009075
+mmse_detector_compact,max_delays_ns,0.941
+mmse_detector_compact,period_ns,0.941
+mmse_detector_compact,power_mw,32.6229
+mmse_detector_compact,setup_slack_ns,0.027775
+mmse_detector_compact,synth_cells,48234
+mmse_detector_compact,timed_endpoints,56229
+mmse_detector_compact,wire_length_um,367540
 mmse_detector_eco,bench_prb_cycles,10022
 mmse_detector_eco,bench_prb_cycles_mixed,10022
 mmse_detector_eco,cell_area_um2,9452.99
