@@ -393,3 +393,23 @@ placement, without taps and memories.
      - 0
      - 55,057
      - 9,265
+   * - `r38 <r38_release_make_signoff_compact.rst>`_
+     - cb81d08
+     - make signoff-compact from a clean checkout, SIGNOFF PASS
+     - +27.8 (sign-off)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0
+     - 55,057
+     - 9,265
+   * - `r39 <r39_release_compact.rst>`_
+     - cb81d08
+     - release run of the compact version, SIGNOFF PASS
+     - +27.8 (sign-off)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0
+     - 55,057
+     - 9,265
