@@ -154,5 +154,17 @@ and record, which had no views and no rows yet::
    figures: ... die_area_um2=22156 core_area_um2=20862 cell_area_um2=9264.7 wire_length_um=3.6754e+05 power_mw=32.623 period_ns=0.941 setup_slack_ns=0.027775 hold_slack_ns=0.009075 ...
    SIGNOFF FAIL mmse_detector_compact (not signed off): 30 passed; failed: rebuilt, record; not applicable: antenna, levels
 
+The band table is a report, so no fault entry holds it, but it was seen
+to fail on bad band files (a unit misspelt, and one unit's shares short of
+1), each with exit status 1::
+
+   band-table: failed: misspelt.tsv line 9: band north_east plans rankers, which is no unit (units: capture, estimate_writer, beam_power, ranker, ...)
+   band-table: failed: shares of output_scaler add up to 0.950 over all bands, not 1
+
+The shares of ``flow/bands_compact.tsv`` were set from where the first
+placement put each unit, so its planned and placed densities agree by
+construction within a unit's share; the sizing above rests on each band's
+total, which the shares move little.
+
 Not done: no placement with a third density, and no run of the bands other
 than these four. The trials' DEFs are not kept.
