@@ -101,7 +101,10 @@ report, against release 1.3's::
    M6              501025        130715           26.09%        21.38%
    M7              500201         51160           10.23%         8.48%
    Total          3528169        634451           17.98%        14.82%
-   [INFO GRT-9011] Tightest area (123.1, 94.6) (125.4, 96.9) um: 112% of what detailed routing can fill; 0.9% of the die is above 100%.
+
+The router put its tightest area at (123.1, 94.6) to (125.4, 96.9) µm, at
+112% of what detailed routing can fill, with 0.9% of the die above 100%
+(its messages are in the document Tools, section Log excerpts).
 
 The router writes its congestion report only where an edge overflows, so
 the tightest areas stand in for a congestion map. The tightest lies over

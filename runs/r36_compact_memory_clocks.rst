@@ -227,10 +227,11 @@ The floorplan document gave the grade's and the low-power version's skew
 miss as caused by gated branches that the tree builder balances each on its
 own. The tree stage with ``-balance_levels`` added to the builder's options
 (``clock_tree_extra_options`` in a scratch copy of the settings) gave a
-byte-identical tree, and the router said why::
-
-   [INFO LPN-0012] clock_tree_synthesis -balance_levels changes nothing. Always so: branches behind gates are balanced against the rest of the tree.
-   [WARNING CTS-0912] The tree of core_clk has a skew of 18.0 ps, and routing may add 20.8 ps. That passes -max_skew.
+byte-identical tree, and the router said why: the option changes nothing,
+since branches behind gates are always balanced against the rest of the
+tree. The tree builder gave core_clk's tree a skew of 18.0 ps and expected
+routing to add up to 20.8 ps (the router's messages are in the document
+Tools, section Log excerpts).
 
 So the builder's own tree is within 18 ps, and the rest comes after it:
 the memory gates hung on the tree, the repair's resizing and buffers, and
