@@ -114,34 +114,3 @@ proc hang_memory_gates {gates leaves} {
         $pin connect $net
     }
 }
-
-# worst slack of a property (slack_min or slack_max) over some pins, in a session of one corner
-proc worst_slack {pins property} {
-    set worst ""
-    foreach pin $pins {
-        set slack [get_property $pin $property]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    if {$worst eq ""} { fail "no $property on [get_full_name [lindex $pins 0]] and the other sampled inputs" }
-    return $worst
-}
-
-# Hold need and setup cap of a memory clock pin's lead over its driving flip-flops, from the worst
-# hold slack into its sampled inputs at FF and the worst setup slack into them at SS. A lead that
-# grows by one picosecond at FF costs about ratio picoseconds of setup at SS.
-proc lead_bounds {lead hold setup ratio} {
-    global memory_lead_floor memory_hold_margin memory_setup_margin
-    set need [expr {max($memory_lead_floor, $lead - $hold + $memory_hold_margin)}]
-    set cap [expr {$lead + ($setup - $memory_setup_margin) / $ratio}]
-    list $need $cap
-}
-
-# the cells that the hold repairs added in front of a memory pin's sampled inputs
-proc hold_buffers {memory clock} {
-    set buffers {}
-    foreach cell [get_fanin -to [sampled_inputs $memory $clock] -flat -only_cells] {
-        if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} { lappend buffers [get_full_name $cell] }
-    }
-    return $buffers
-}

@@ -16,8 +16,36 @@ proc latency {pin} {
     expr {($early + $late) / 2}
 }
 
-# the memory inputs that each clock pin samples
-set sampled {rclk {ren_in raddr_in*} wclk {wen_in waddr_in* wdata_in*} clk {ce_in we_in addr_in* wd_in*}}
+# worst slack of a property (slack_min or slack_max) over some pins, in a session of one corner
+proc worst_slack {pins property} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { fail "no $property on [get_full_name [lindex $pins 0]] and the other sampled inputs" }
+    return $worst
+}
+
+# Hold need and setup cap of a memory clock pin's lead over its driving flip-flops, from the worst
+# hold slack into its sampled inputs at FF and the worst setup slack into them at SS. A lead that
+# grows by one picosecond at FF costs about ratio picoseconds of setup at SS.
+proc lead_bounds {lead hold setup ratio} {
+    global memory_lead_floor memory_hold_margin memory_setup_margin
+    set need [expr {max($memory_lead_floor, $lead - $hold + $memory_hold_margin)}]
+    set cap [expr {$lead + ($setup - $memory_setup_margin) / $ratio}]
+    list $need $cap
+}
+
+# the cells that the hold repairs added in front of some memory inputs
+proc hold_buffers {inputs} {
+    set buffers {}
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} { lappend buffers [get_full_name $cell] }
+    }
+    return $buffers
+}
 
 set report [list "# memory_clocks, corner $tag, routed layout $routed" \
                 "# latency midway between early and late arrival of the rising edge, ps; lead: driver mean less pin" \
@@ -35,7 +63,7 @@ set pins 0
 foreach inst [get_cells -hierarchical *] {
     if {![get_property $inst is_memory] && ![get_property $inst is_macro]} continue
     set memory [get_full_name $inst]
-    foreach clock [dict keys $sampled] {
+    foreach clock {rclk wclk clk} {
         set pin [get_pins -quiet $memory/$clock]
         if {![llength $pin]} continue
         incr pins
@@ -45,8 +73,7 @@ foreach inst [get_cells -hierarchical *] {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             set gate [get_full_name [get_cells -of_objects $driver]]
         }
-        set inputs {}
-        foreach pattern [dict get $sampled $clock] { lappend inputs {*}[get_pins -quiet $memory/$pattern] }
+        set inputs [sampled_inputs $memory $clock]
         set drivers {}
         foreach start [get_fanin -to $inputs -flat -startpoints_only] {
             if {[get_property $start is_register_clock]} { lappend drivers [latency $start] }
@@ -59,7 +86,7 @@ foreach inst [get_cells -hierarchical *] {
         set line [format "%-24s %-28s %8.1f %7d %8.1f %8.1f %8.1f %7.1f" $memory/$clock $gate $arrival [llength $drivers] \
                       [lindex $sorted 0] $mean [lindex $sorted end] [expr {$mean - $arrival}]]
         if {$needs} {
-            set buffers [hold_buffers $memory $clock]
+            set buffers [hold_buffers $inputs]
             set hold [worst_slack $inputs slack_min]
             set setup [worst_slack $inputs slack_max]
             append line [format " %7.1f %7.1f %7d" $hold $setup [llength $buffers]]
