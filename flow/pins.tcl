@@ -32,25 +32,41 @@ set_io_pin_constraint -pin_names [dict get $edges north] -region top:$channel_le
 set_io_pin_constraint -pin_names [dict get $edges east] -region right:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [dict get $edges south] -region bottom:*
 
-# A drop-in part takes every signal pin's layer, shape and place from the abstract of the part that
-# it replaces, since pins placed afresh follow its own netlist.
-if {[info exists pin_abstract]} {
-    set abstract [open $pin_abstract]
+# the size of an abstract and its signal pins in the order it lists them, each as name, layer and
+# the corners of its first shape
+proc abstract_pins {file} {
+    set in [open $file]
+    set size {}
     set pin ""
-    set placed 0
-    while {[gets $abstract line] >= 0} {
+    set pins {}
+    while {[gets $in line] >= 0} {
+        if {$size eq "" && [regexp {^\s*SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+            set size [list $width $height]
+            continue
+        }
         if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
         if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
         if {[regexp {^\s*USE (POWER|GROUND) ;} $line]} { set pin "" }
         if {$pin ne "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-            if {[$block findBTerm $pin] eq "NULL"} { fail "$pin_abstract: pin $pin is no port of $top" }
-            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-            incr placed
+            lappend pins [list $pin $layer $x1 $y1 $x2 $y2]
             set pin ""
         }
     }
-    close $abstract
+    close $in
+    list $size $pins
+}
+
+# A drop-in part takes every signal pin's layer, shape and place from the abstract of the part that
+# it replaces, since pins placed afresh follow its own netlist.
+if {[info exists pin_abstract]} {
+    set placed 0
+    foreach entry [lindex [abstract_pins $pin_abstract] 1] {
+        lassign $entry pin layer x1 y1 x2 y2
+        if {[$block findBTerm $pin] eq "NULL"} { fail "$pin_abstract: pin $pin is no port of $top" }
+        place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
     set ports [llength [$block getBTerms]]
     if {$placed != $ports} { fail "$pin_abstract places $placed pins of $ports" }
     puts "Pins: $placed placed as in $pin_abstract"
@@ -58,28 +74,18 @@ if {[info exists pin_abstract]} {
     # A part with an outline of its own keeps each edge's pins in the order of an earlier part's
     # abstract and spreads them evenly over its own stretch of that edge, each on the track nearest
     # its share of the stretch.
-    set abstract [open $pin_order_abstract]
-    set pin ""
+    lassign [abstract_pins $pin_order_abstract] abstract_size pins
+    if {$abstract_size eq ""} { fail "$pin_order_abstract has no SIZE" }
+    lassign $abstract_size abstract_width abstract_height
     set along {west {} north {} east {} south {}}
-    set abstract_size {}
-    while {[gets $abstract line] >= 0} {
-        if {$abstract_size eq "" && [regexp {^\s*SIZE (\S+) BY (\S+) ;} $line -> abstract_width abstract_height]} {
-            set abstract_size [list $abstract_width $abstract_height]
-            continue
-        }
-        if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
-        if {[regexp {^\s*USE (POWER|GROUND) ;} $line]} { set pin "" }
-        if {$pin ne "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-            if {$abstract_size eq ""} { fail "$pin_order_abstract: no SIZE before pin $pin" }
-            set edge [port_edge $pin]
-            set side [expr {$x1 <= 0 ? "west" : $x2 >= $abstract_width - 1e-6 ? "east" : $y1 <= 0 ? "south" : "north"}]
-            if {$edge ne $side} { fail "$pin_order_abstract: pin $pin lies on the $side edge, not the $edge" }
-            set position [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
-            dict lappend along $edge [list $position $pin [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-            set pin ""
-        }
+    foreach entry $pins {
+        lassign $entry pin layer x1 y1 x2 y2
+        set edge [port_edge $pin]
+        set side [expr {$x1 <= 0 ? "west" : $x2 >= $abstract_width - 1e-6 ? "east" : $y1 <= 0 ? "south" : "north"}]
+        if {$edge ne $side} { fail "$pin_order_abstract: pin $pin lies on the $side edge, not the $edge" }
+        set position [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+        dict lappend along $edge [list $position $pin [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
     }
-    close $abstract
     set die [$block getDieArea]
     set die_right [ord::dbu_to_microns [$die xMax]]
     set die_top [ord::dbu_to_microns [$die yMax]]
