@@ -3,6 +3,12 @@
 source flow/settings.tcl
 
 proc read_views {} {
+    read_lefs
+    read_libraries
+}
+
+# the technology, the cells of every flavour and the memories
+proc read_lefs {} {
     global platform memory_masters
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL R} {
@@ -11,7 +17,6 @@ proc read_views {} {
     foreach master $memory_masters {
         read_lef $platform/lef/$master.lef
     }
-    read_libraries
 }
 
 # SS timing, LVT first and the memories last

@@ -2,13 +2,7 @@
 
 source flow/common.tcl
 set routed_def [expr {[info exists env(CHECK_ROUTED)] ? $env(CHECK_ROUTED) : "$stage_folder/detail_route.def"}]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $memory_masters {
-    read_lef $platform/lef/$master.lef
-}
+read_lefs
 read_def $routed_def
 puts "channels: routed layout from $routed_def"
 
