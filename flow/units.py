@@ -35,6 +35,14 @@ class LayoutError(Exception):
     pass
 
 
+def open_source(path):
+    """The file at path for reading, or a LayoutError that names it."""
+    try:
+        return open(path)
+    except OSError as error:
+        raise LayoutError(f"cannot read {path}: {error.strerror}")
+
+
 def grouped(groups):
     """Units made of whole units, as (name, prefixes) in the order given."""
     prefixes = dict(UNITS)
@@ -55,11 +63,7 @@ def read_lefs(files):
     for lef_file in files:
         macro = None
         pin = None
-        try:
-            lef = open(lef_file)
-        except OSError as error:
-            raise LayoutError(f"cannot read {lef_file}: {error.strerror}")
-        with lef:
+        with open_source(lef_file) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
@@ -132,11 +136,7 @@ def read_def(path, sizes, unplaced=False):
     declared = design.declared
     section = None
     current = None
-    try:
-        source = open(path)
-    except OSError as error:
-        raise LayoutError(f"cannot read {path}: {error.strerror}")
-    with source:
+    with open_source(path) as source:
         for line in source:
             if section is None:
                 if line.startswith("UNITS DISTANCE MICRONS"):

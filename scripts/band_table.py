@@ -54,10 +54,8 @@ def union_area(boxes):
 
 def read_bands(path, unit_names):
     """Bands as (name, box, {unit: share}), with the box from the die's lower-left corner."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise PlanError(f"cannot read {path}: {error.strerror}")
+    with cell_units.open_source(path) as source:
+        lines = source.read().splitlines()
     bands = []
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
