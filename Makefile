@@ -221,7 +221,7 @@ route: gds
 	@cat $(FLOW_DIR)/clock_tree.timing.txt $(FLOW_DIR)/global_route.timing.txt $(FLOW_DIR)/detail_route.timing.txt
 
 # picture of the placed layout, drawn by OpenROAD
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl flow/common.tcl
 	PICTURE_DEF=$(FLOW_DIR)/detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 

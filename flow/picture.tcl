@@ -1,16 +1,10 @@
 # Layout picture
 
-source flow/settings.tcl
+source flow/common.tcl
 set def $env(PICTURE_DEF)
 set image $env(PICTURE_FILE)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $memory_masters {
-    read_lef $platform/lef/$master.lef
-}
+read_lefs
 read_def $def
 
 # hide the routing layers, leaving cells and memories
