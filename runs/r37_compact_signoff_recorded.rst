@@ -177,3 +177,10 @@ gave the DEF digests of r30 to r33: release 1.0 e98faaf7, release 1.1
 5bbae776, the grade e1eb0f9b, and release 1.3 25346b57 (routed) and
 d1479f30 (hold ECO).
 
+
+The commits after the release that share code between the flow's scripts
+(the pin abstract reader, the LEF reading, the memory clock report's
+helpers) were checked the same way: every layout rebuilt from the
+floorplan in a scratch build folder at commit c71d494 gave the same DEF
+digests, the compact version's 5114d55a (routed) and f9ed97f5 (hold ECO)
+among them.
