@@ -524,3 +524,65 @@ signoff-compact`` from a fresh clone (r38) and the release run (r39).
        apart as the view's pessimism (integration notes, The compact
        version).
      - ``make handoff-readback LAYOUT=compact`` (r37)
+
+Release 1.5
+-----------
+
+The plan of release 1.5 (the spare base and the metal revision) lists the
+findings below, each with its failing case and the fix that the release
+carries. The runs named here are the spare base's layout and sign-off
+(r40) and the metal revision's ECO and sign-off (r41).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's decap cells are of the fillers' class, so the hold ECO
+       stage's filler removal deletes every one of them and fills the gaps
+       with fillers again. Locked instead, they take every gap of four sites
+       or more and leave no room for the stage's hold buffers, five sites
+       each. The kit has no timing or power view of them either, so their
+       capacitance and leakage could only be given as figures that no tool
+       measured.
+     - medium
+     - The block places no decap cells, and the specification and the
+       integration notes say why.
+     - the spare base's routed layout (r40)
+   * - 2
+     - core_ready falls about three fabric cycles after core_rst_n falls,
+       so a STATUS read can return 1 after a core reset has begun, and the
+       clear that follows is dropped. A fabric reset in the cycle after the
+       write clears the pending clear, so the core may never take it. A
+       rule that a clear after core_ready = 1 holds "unless a core reset
+       starts in between" is false near either reset.
+     - high
+     - The interface document states the bound from the logic (both resets
+       high from five fabric cycles before the read until config_busy reads
+       0), and the metal revision's tests run a core reset 0 to 3 fabric
+       cycles before the read and a fabric reset after the write.
+     - the metal revision's tests (r41)
+   * - 3
+     - Release 1.4's scan stitch stage fails on a scan flip-flop whose scan
+       enable is not on scan_en, and its floorplan check counts every scan
+       flip-flop for the chains, so spare flip-flops stop the flow.
+     - medium
+     - Both take the spare flip-flops out by name (``spare_*``) with the
+       reason, and the other layouts keep their DEF digests.
+     - the spare base's layout, and the other layouts' digests (r40)
+   * - 4
+     - A tree built afresh can move the mean insertion delays (the grade's
+       core_clk moved by 37 ps at SS), and the SoC balances its port
+       flip-flops to them, so a drop-in with a clock table of its own is no
+       drop-in.
+     - high
+     - The spare base is called a drop-in for release 1.4 only with each
+       clock's mean insertion delay within 5 ps of release 1.4's at SS, TT
+       and FF, otherwise it has its own clock table (integration notes, The
+       spare base and the metal revision).
+     - ``make port-clocks LAYOUT=spare`` (r40)

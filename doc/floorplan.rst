@@ -1388,6 +1388,155 @@ router session with only its own corner loaded
 (``make handoff-liberty CORNER=ss``, ``tt`` or ``ff``), since with several
 corners loaded the fast view would take the slow corner's delays.
 
+Spare cells
+-----------
+
+Release 1.5's spare base (specification, The spare base and the metal
+revision) carries clusters of spare cells in its base layers, so that a
+fault found after the base layers are made can be mended in metal and vias
+alone. ``flow/spare.tcl`` reads the compact version's settings and adds the
+spare settings below, and the spares stage (``flow/spares.tcl``) places
+and fixes the clusters after the register slices and before global
+placement. Everything else is the compact version's.
+
+Mix
+^^^
+
+A cluster holds the cells below, 13 in two rows, with two tie-low cells.
+Each cell is named ``spare_NN_<kind>`` after its cluster and kind.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Serves
+   * - nand0, nand1
+     - NAND2x1_ASAP7_75t_L
+     - any small function, with the NORs; a decode term or a qualifier
+   * - nor0, nor1
+     - NOR2x1_ASAP7_75t_L
+     - any small function, with the NANDs; an active-low decode term
+   * - inv0, inv1
+     - INVx1_ASAP7_75t_L
+     - a polarity change, and the select inverter of the mux
+   * - buf0, buf1
+     - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
+     - a repeater on a long new wire, a split of a heavy load, or delay for
+       a hold fix
+   * - andor0
+     - AO21x1_ASAP7_75t_L
+     - an added term in a next-state or read-data equation
+   * - orand0
+     - OA21x2_ASAP7_75t_L
+     - a term masked by a new condition
+   * - mux0
+     - AO22x1_ASAP7_75t_L
+     - a 2:1 mux with an inverter of the cluster on its select, because the
+       kit has no mux cell
+   * - flop0, flop1
+     - SDFHx1_ASAP7_75t_R
+     - a new state bit or a retimed signal
+   * - tie0, tie1
+     - TIELOx1_ASAP7_75t_L
+     - hold the inputs of the gates (tie0) and of the flip-flops (tie1) at 0
+
+The gates are LVT, the flavour that synthesis uses for most of the logic,
+so that a spare gate in a changed path is as fast as the gates it stands
+beside. SLVT would add leakage to cells that idle in every part that does
+not use them, and RVT gates are slower than the paths of the core clock
+allow. The flip-flops are RVT, as are 98% of the design's.
+
+A spare flip-flop's CLK, D, SI and SE are tied to 0 through tie1 in the
+base, so it has no clock and draws no clock power. The tree builder leaves
+it alone, since its clock pin is on no clock net. A metal change connects
+its CLK to a leaf net of the domain that its cluster serves, next to a
+register of that domain, and its D to the new logic. The clusters over the
+fabric_clk registers in the south strip (x from 35 to 75 µm) serve
+fabric_clk and the others core_clk. Each flip-flop that a change uses adds
+one sink of about 0.6 fF to a leaf net, a few tenths of a picosecond at
+that leaf and well inside the trees' skew, and its clock pin power at the
+domain's rate. Unused, the flip-flops cost only leakage.
+
+Count and grid
+^^^^^^^^^^^^^^
+
+The clusters take about 1% of the standard-cell area. A cluster is 3.456
+µm wide (the gates in the lower row, the ties and flip-flops in the upper)
+and 0.54 µm high, and its cells take 1.7496 µm². The table in
+``flow/spares_compact.tsv`` holds 49 clusters, 85.7 µm² of cells or 0.99%
+of the part's 8,641.3 µm².
+
+The spare-table script (``scripts/spare_grid.tcl``, run by ``make
+spare-table LAYOUT=spare`` and committed with its output) lays a grid of
+9 × 7 points over the core, a pitch of 19.78 × 16.74 µm, and moves each
+point to the nearest free place, within 8 µm, outside the keep-outs:
+
+* the memories with a halo of 3.0 µm
+* the placement blockages, which hold the power memories' channels
+* the writer channel between the estimate memories, where their read
+  registers stand
+* the register slices, with a margin of 0.54 µm
+
+A point with no free place within 8 µm lies inside a memory or a channel,
+and is dropped. 14 of the 63 points are dropped. The pitch is chosen from
+the distance between a flip-flop and its nearest cluster. Half the pitch
+each way is 18.3 µm along the wires, and the clusters next to dropped
+points carry a little more. A wire of 20 µm adds about 1 ps of its own at
+SS (32 Ω and 0.17 fF a micron) and, through its 3.5 fF, about 10 ps to an
+x1 gate's delay, so a change through one spare gate and back costs about
+20 ps of wire beyond the gate's own delay. The fabric_clk paths of the
+register unit, where the planned change lies, have more than a
+nanosecond of slack. A change on a core path needs that much slack too,
+and the largest distance that the layout reaches is given by ``make
+check-spares``.
+
+Ties and checks
+^^^^^^^^^^^^^^^
+
+Every spare input is held at 0 by a tie cell of its cluster, and every
+output is left open. A metal change cuts an input from its tie net and
+leaves the tie cell in place. The spare gates, the tie cells and the tie
+nets are marked dont_touch, so that repair does not size or remove them,
+and the flip-flops are left free, because the tree builder stops on a
+flip-flop that it may not touch.
+
+The spares are off the scan chains. The scan stitch stage fails on a scan
+flip-flop whose scan enable is not on scan_en, and the floorplan check
+counts the scan flip-flops for the chains, so both take the spare
+flip-flops out by name (``spare_*``) and the floorplan check prints their
+number. The other layouts have no such names and keep their DEF digests.
+
+The sign-off command's logic checks see the spares as follows.
+
+* Structure: every spare gate's output is constant, because its inputs are
+  tied, and its output drives nothing. The cells are listed as
+  constant_output in ``[[allow]]`` entries of the part's sign-off
+  configuration, with that reason, and so are the tie nets' unread inputs
+  if the check reports them.
+* Equivalence: the spare flip-flops are registers that the RTL does not
+  have. With their clock tied they hold their start state, and their
+  outputs reach no port, so they fall out of the compare of outputs and
+  next states.
+
+The project's own checks take them as follows.
+
+* Vt: the spares are LVT and RVT standard cells and count in the total.
+* Slices: the clusters are kept 0.54 µm from every slice register, and no
+  spare is a slice register.
+* Channels: the clusters are outside every channel, so the channel rule
+  needs no exemption.
+* Power-up: a spare flip-flop holds an unknown value from power-up, but its
+  output is open, so no control output sees it.
+* Gate activity: a spare flip-flop has no clock, so it is no register of a
+  clock domain. The check lists it apart and leaves it out of the gated
+  share.
+
+``make check-spares`` reads a layout and reports each cluster with its
+place, cells and their state, and the largest distance from a flip-flop
+to its nearest cluster. It fails on a cluster missing, moved or not of its
+mix, and on a spare input that is neither tied nor connected.
+
 ECO of release 1.1
 ------------------
 

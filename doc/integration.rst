@@ -865,3 +865,37 @@ release 1.3. They are listed in ``build/compact/flow/scan_chains.txt`` and
 hold other flip-flops in another order than the chains of release 1.3, so
 scan patterns must be generated again from the part's own netlist. Shift
 the chains as for release 1.1.
+
+The spare base and the metal revision
+-------------------------------------
+
+Release 1.5 has two parts (specification, The spare base and the metal
+revision). The spare base is release 1.4's compact version with clusters
+of spare cells in its base layers, laid out afresh in the same outline. The
+metal revision is made from the spare base by a change of metal and vias
+alone, and adds STATUS.core_ready and the ID 0x4D4D0002 (interface
+document, The metal revision). Both have release 1.4's netlist function
+apart from that change, and its ports, port budgets, period, modes and
+cycles a PRB.
+
+The spare base keeps release 1.4's abstract, supply straps and pin order
+exactly: ``make check-dropin LAYOUT=spare`` compares its abstract and M9
+straps with those in ``views/compact``. Its placement, clock trees and
+scan chains are its own. The flow stitches its 48 chains afresh from its
+placement, so scan patterns must be generated again from its own netlist.
+The spare flip-flops are not on the chains.
+
+The SoC balances its port flip-flops to the mean insertion delays of
+release 1.4 (The compact version). The spare base is a drop-in for release
+1.4 only where each clock's mean insertion delay lies within 5 ps of
+release 1.4's at SS, TT and FF. ``make port-clocks LAYOUT=spare`` measures
+the figures on the routed layout, and the table below gives them with the
+run that made them. Where a figure misses the 5 ps, the table is the
+part's own clock table, and you must balance to it and not to release
+1.4's.
+
+The metal revision has the spare base's abstract, straps, clock trees and
+scan chains, because no cell moves. Its views are in ``views/metal``, and
+those of the spare base in ``views/spare``. The block places no decap
+cells, so the SoC's grid must supply what decoupling it needs, as for
+every earlier release.

@@ -332,3 +332,75 @@ In shift mode scan_en and scan_mode are 1, every clock gate passes the
 clock and the core reset synchronizer's output follows core_rst_n. The
 synchronizers alone are not on a chain. scan_out is 0 until the chains
 are stitched.
+
+The metal revision
+------------------
+
+The metal revision of release 1.5 (specification, The spare base and the
+metal revision) has the ports, timing and behaviour above with two changes
+at the register port. ID reads 0x4D4D0002, where the spare base and every
+earlier release read 0x4D4D0001, so that software can tell the revisions
+apart. STATUS bit 9 is core_ready, the inverse of the core link reset as
+the fabric domain's synchronizer holds it (``u_core_reset_sync``). It is 0
+while the core's end of the configuration link is in reset and 1 once that
+end is out of reset.
+
+core_ready follows core_rst_n with the latency of the chain behind it: the
+core's two-flip-flop reset synchronizer, the core reset register and the
+link reset register, four core edges in all (five when a synchronizer
+resolves late), then the two fabric flip-flops (three when one resolves
+late), and the read-data register. At 941 ps and 2.5 ns that is at most
+4.705 ns and three fabric edges, 12.2 ns, so a STATUS read whose address
+phase ends at the sixth fabric edge after core_rst_n falls, or later,
+returns core_ready = 0, and one that ends at the fifth edge or earlier may
+still return 1. In simulation, where no synchronizer resolves late, the
+last read that can return 1 ends at the fourth edge. After core_rst_n
+rises, core_ready stays 0 until the link reset ends at the 19th core edge
+(see Core reset alone) and the synchronizer has passed it, and it reads 1
+from then on.
+
+A CONTROL.clear_errors write whose data phase ends after a STATUS read that
+returned core_ready = 1 is applied, provided that core_rst_n and
+fabric_rst_n both stay high from five fabric cycles (12.5 ns) before that
+read's address phase ends until a later STATUS read returns config_busy =
+0. A core reset that starts inside that window can leave core_ready at 1 in
+the read and still drop the clear, and a fabric reset in the cycle after
+the write clears the pending clear before it is sent, so the core never
+takes it. In either case software reads STATUS again after the resets and
+repeats the clear once core_ready reads 1.
+
+.. list-table:: Requests at the registers that change in the metal revision
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Run
+   * - CONTROL.clear_errors written after a STATUS read that returned
+       core_ready = 1, with both resets high from five fabric cycles before
+       the read until config_busy reads 0
+     - the clear is applied
+     - metal core_ready
+   * - CONTROL.clear_errors written while STATUS reads core_ready = 0
+     - the clear is dropped if its write ends before core_ready would read
+       1, as in Core reset alone; the sticky bits keep the events raised
+       after the release
+     - metal core_ready
+   * - a core reset that starts 0 to 3 fabric cycles before the STATUS read
+       that returns core_ready = 1
+     - the clear that follows may be dropped; the bound above excludes this
+       case
+     - metal core_ready
+   * - a fabric reset in the fabric cycle after the clear's write
+     - the clear is dropped, and the fabric side sends its defaults
+     - metal core_ready
+   * - a STATUS read during a core reset, from the sixth fabric edge after
+       core_rst_n falls
+     - core_ready reads 0, the other fields as in Core reset alone
+     - metal core_ready
+   * - a STATUS read after a core reset, once the link reset has ended
+     - core_ready reads 1
+     - metal core_ready
+   * - a STATUS read in scan mode (scan_mode 1, scan_en 0)
+     - core_ready follows the synchronizer, which in scan mode still takes
+       the core link reset, not core_rst_n directly
+     - metal scan

@@ -628,6 +628,9 @@ select. Unmapped addresses read as 0 and ignore writes.
 An exponent field of 0 in PIVOT_FLOOR is used as 1 and a field of 255 as
 254, so f is always a positive normal number.
 
+The metal revision of release 1.5 reads ID as 0x4D4D0002 and adds
+core_ready in STATUS bit 9 (The spare base and the metal revision).
+
 Clocks, resets and modes
 ------------------------
 
@@ -1068,3 +1071,98 @@ sized below about 64.4%.
 The function and the cycles are those of release 1.3. On the workload the
 testbench measures 10,022 cycles a PRB, and the run is cycle for cycle
 that of release 1.3.
+
+The spare base and the metal revision
+-------------------------------------
+
+A block that goes to silicon carries spare cells, so that a fault found
+after the base layers are made can be mended by a change of metal and vias
+alone. No earlier release has them: the ECO of release 1.1 placed two new
+gates where fillers stood, which changes the base layers (floorplan
+document, ECO of release 1.1). Release 1.5 adds spare cells to the compact
+version of release 1.4 in two parts.
+
+The spare base (``mmse_detector_spare``) has the function, netlist, ports,
+memories, period, modes, scan ports, outline, pins, pin order and supply
+straps of release 1.4. Its sources are those of release 1.4 (``rtl/`` with
+``eco/rtl.patch`` and ``lp/rtl.patch``), and its synthesis is that of
+release 1.4. The flow adds clusters of spare cells, fixed before global
+placement (floorplan document, Spare cells), and lays the part out afresh,
+so its placement, clock trees and scan chains are its own. Its abstract,
+supply straps and pin order are those of release 1.4, and it is a drop-in
+for release 1.4 only if the mean insertion delay of each clock lies within
+5 ps of release 1.4's at SS, TT and FF, because the SoC balances its port
+flip-flops to those figures (integration notes, The spare base and the
+metal revision).
+
+The metal revision (``mmse_detector_metal``) is made on the spare base's
+routed layout by connecting spare cells with metal and vias alone. No cell
+is added, removed, moved or resized, fillers included, and a repair after
+the change uses spare cells too. Its abstract, clock trees and scan chains
+are those of the spare base. It changes two fields of the register port,
+both in the register unit on fabric_clk, each made by gates in front of the
+existing read-data flip-flops:
+
+.. list-table:: Register changes of the metal revision
+   :header-rows: 1
+
+   * - Register
+     - Spare base
+     - Metal revision
+   * - ID
+     - 0x4D4D0001
+     - 0x4D4D0002
+   * - STATUS bit 9
+     - reserved, reads 0
+     - core_ready: 1 while the core's end of the configuration link is out
+       of reset as the fabric domain sees it, 0 in a core reset
+
+Without core_ready, a CONTROL.clear_errors write that ends at one of the
+first ten fabric edges after core_rst_n rises may be dropped or applied
+(interface document, Core reset alone), and software cannot tell when a
+clear will hold. core_ready is the synchronized link reset that the
+register unit already holds, inverted. A clear whose write ends after a
+STATUS read that returned core_ready = 1 is applied, under the bound on
+both resets that the interface document gives (Core reset alone). The RTL
+change is ``metal/rtl.patch``, applied after ``eco/rtl.patch`` and
+``lp/rtl.patch``, and the testbench change is ``metal/tb.patch``.
+
+The block places no decap cells. The kit's decap cells have no timing or
+power view, so neither their capacitance nor their leakage can be figured,
+and the tools take them for fillers: the hold ECO stage's filler removal
+deletes every unlocked cell of their class and fills the gaps again with
+fillers, while locked decap cells would take every gap of four sites or
+more and leave no room for the stage's hold buffers.
+
+Both parts have every target of release 1.4 (The compact version), with
+the die kept at 182.358 × 121.500 µm, at most 22,157 µm². Their limits are
+release 1.4's with that die bound.
+
+.. list-table:: Targets of the spare base and the metal revision
+   :header-rows: 1
+
+   * - Target
+     - Spare base
+     - Metal revision
+   * - Die area
+     - at most 22,157 µm², release 1.4's die
+     - at most 22,157 µm², the spare base's die
+   * - core_clk period, functional mode
+     - 941 ps
+     - 941 ps
+   * - Power at TT on the workload
+     - at most 40 mW
+     - at most 40 mW
+   * - Cycles a PRB on the workload (bench_prb_cycles)
+     - at most 10,400
+     - at most 10,400
+   * - Spare cells
+     - about 1% of the standard-cell area, in clusters on a grid
+     - the spare base's, those that the change uses connected
+   * - Mean insertion delay
+     - within 5 ps of release 1.4's at SS, TT and FF for a drop-in,
+       otherwise a clock table of its own
+     - the spare base's
+   * - Base layers
+     - laid out afresh
+     - the spare base's, cell for cell
