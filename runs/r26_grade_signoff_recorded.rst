@@ -143,3 +143,7 @@ Liberty step failed its own 10 ps tolerance on the ``layer_*`` outputs
 shared clock path that the view gives no credit for. The check stays as
 it is, and the miss is listed in the README. The DRC deck checked 59 of
 the 294 windows.
+
+Since release 1.4 the read-back compares each view with the netlist's
+timing without that credit and prints the credit apart, and the grade's
+views pass it (r37).

@@ -232,6 +232,9 @@ listed. The part's views read back within the tolerance, but its margin to
 the tolerance is about 1 ps, and a tree whose reference pin shares one more
 buffer would miss it too.
 
+Since release 1.4 the read-back leaves that credit out and prints it
+apart, and the part's views lie within 0.4 ps of the netlist (r37).
+
 Not run or not judged
 ---------------------
 

@@ -112,3 +112,7 @@ Not run: a whole sign-off run with these entries, and the extra benches on
 netlists. At a release the
 mutants check binds the design's own bench alone, which at seed 2 is under
 the 85% bar of all mutants.
+
+The compact version's configuration carries the same extra benches, and
+its whole runs passed the coverage and mutants checks with them (r37,
+r38).

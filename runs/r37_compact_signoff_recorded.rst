@@ -166,6 +166,14 @@ the credit, which the view cannot hold, makes the view pessimistic by
 
 The same netlist read against release 1.3's view failed on five edges.
 
+The grade's and the low-power version's views, read back the same way,
+lie within 1.9 and 0.4 ps of their netlists without the credit, which is
+up to 13.5 ps for the grade and 8.6 ps for the low-power version. Before
+release 1.4 the read-back held each view within 10 ps of the netlist's
+timing with the credit in. The grade's views failed it on the ``layer_*``
+outputs by the credit alone (r26), and the low-power version's passed it
+with about 1 ps to spare (r31).
+
 Releases 1.0 to 1.3 rebuilt
 ---------------------------
 
