@@ -282,8 +282,11 @@ During the reset every PRB in flight is lost, the bundle totals become
 invalid and the sticky status and PRB count return to 0. A layer packet
 that was being sent never gets its tlast. The fabric domain keeps its
 registers, and AHB transfers complete as usual. STATUS reads as 0, except
-config_busy, from about two fabric cycles after core_rst_n falls until the
-first status transfer after release. config_busy stays 1 until the core has
+config_busy, from about five fabric cycles after core_rst_n falls until the
+first status transfer after release. The reset passes the core's
+synchronizer, the core reset and link reset registers and the fabric
+synchronizer before it clears the mirror, and in simulation the mirror
+reads 0 from the fifth or sixth fabric edge after core_rst_n falls. config_busy stays 1 until the core has
 taken the configuration again, and a configuration written during the reset
 is the one that the core takes after it.
 
@@ -369,6 +372,11 @@ the write clears the pending clear before it is sent, so the core never
 takes it. In either case software reads STATUS again after the resets and
 repeats the clear once core_ready reads 1.
 
+The runs are the testbench's ``+test=core_reset`` and ``+test=core_ready``
+with the metal revision's test patch (``metal/tb.patch``). ``make
+metal-ready-sweep`` runs the core_ready cases over many core resets at
+random phases of both clocks.
+
 .. list-table:: Requests at the registers that change in the metal revision
    :header-rows: 1
 
@@ -379,28 +387,34 @@ repeats the clear once core_ready reads 1.
        core_ready = 1, with both resets high from five fabric cycles before
        the read until config_busy reads 0
      - the clear is applied
-     - metal core_ready
+     - core_ready
    * - CONTROL.clear_errors written while STATUS reads core_ready = 0
      - the clear is dropped if its write ends before core_ready would read
        1, as in Core reset alone; the sticky bits keep the events raised
        after the release
-     - metal core_ready
+     - core_ready
    * - a core reset that starts 0 to 3 fabric cycles before the STATUS read
-       that returns core_ready = 1
-     - the clear that follows may be dropped; the bound above excludes this
-       case
-     - metal core_ready
+     - the read can still return core_ready = 1, and the clear that follows
+       is dropped, because the core's end of the link is in reset by the
+       time the clear reaches it; the bound above excludes this case
+     - core_ready
    * - a fabric reset in the fabric cycle after the clear's write
-     - the clear is dropped, and the fabric side sends its defaults
-     - metal core_ready
+     - the clear is applied if the configuration link was idle, so that the
+       transfer took it at the first fabric edge after the write, and
+       dropped if a transfer was on its way, because the fabric reset
+       clears the waiting clear
+     - core_ready
    * - a STATUS read during a core reset, from the sixth fabric edge after
        core_rst_n falls
      - core_ready reads 0, the other fields as in Core reset alone
-     - metal core_ready
+     - core_reset, core_ready
    * - a STATUS read after a core reset, once the link reset has ended
-     - core_ready reads 1
-     - metal core_ready
-   * - a STATUS read in scan mode (scan_mode 1, scan_en 0)
-     - core_ready follows the synchronizer, which in scan mode still takes
-       the core link reset, not core_rst_n directly
-     - metal scan
+     - core_ready reads 1, first at the 9th, 10th or 11th fabric edge after
+       core_rst_n rises
+     - core_reset, core_ready
+   * - a clear in scan mode (scan_mode 1), after core_rst_n rises
+     - core_ready follows the synchronized link reset as in functional
+       mode, while the fabric side drops a clear only while core_rst_n is
+       low, so a clear that ends after the release is applied even while
+       core_ready still reads 0
+     - core_ready
