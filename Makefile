@@ -16,7 +16,8 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 # LAYOUT=1125 the 1.125 GHz grade, built afresh in its own folder from the sources of release 1.1,
 # or with LAYOUT=lp the low-power version of release 1.3, the same sources with each memory clock
 # pin gated, built afresh at 941 ps, or with LAYOUT=compact the compact version of release 1.4, the
-# low-power version's sources laid out afresh in a smaller outline.
+# low-power version's sources laid out afresh in a smaller outline, or with LAYOUT=spare the spare
+# base of release 1.5, the compact version laid out afresh with spare-cell clusters.
 LAYOUT ?= 1.1
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -38,6 +39,11 @@ LP_DESIGN := $(LP_SOURCES)/design.json
 LP_PERIOD := 941
 LP_PATCHES := $(ECO_PATCHES) lp/rtl.patch
 COMPACT_DIR := $(BUILD)/compact
+SPARE_DIR := $(BUILD)/spare
+METAL_DIR := $(BUILD)/metal
+METAL_SOURCES := $(METAL_DIR)/src
+METAL_DESIGN := $(METAL_SOURCES)/design.json
+METAL_PATCHES := $(LP_PATCHES) metal/rtl.patch metal/tb.patch
 # the stage folder and, for the grade, its period and settings, for every router session
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR)
 ifeq ($(LAYOUT),1.0)
@@ -97,8 +103,43 @@ SLICE_TABLE := flow/slices_compact.tsv
 PICTURE_SCALE_WIDTH := 201.474
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
 RTL ?= $(call design_files,$(LP_DESIGN))
+else ifeq ($(LAYOUT),spare)
+SYNTH_DIR := $(SPARE_DIR)/synth
+FLOW_DIR := $(SPARE_DIR)/flow
+LAYOUT_DIR := $(SPARE_DIR)
+ROUTED_DIR := $(SPARE_DIR)/hold
+LAYOUT_DESIGN := $(LP_DESIGN)
+VIEWS_DIR := views/spare
+SIGNOFF_NAME := $(TOP)_spare
+# the part's settings, read after those of the compact version
+GRADE_SETTINGS := flow/spare.tcl
+GRADE_INCLUDES := flow/lp.tcl flow/compact.tcl
+GRADE_PERIOD := $(LP_PERIOD)
+SLICE_TABLE := flow/slices_compact.tsv
+SPARE_TABLE := flow/spares_compact.tsv
+PICTURE_SCALE_WIDTH := 201.474
+DROPIN_REFERENCE := views/compact/$(TOP).lef
+FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
+RTL ?= $(call design_files,$(LP_DESIGN))
+else ifeq ($(LAYOUT),metal)
+# the spare base's stages, then the metal change in a folder of its own
+SYNTH_DIR := $(SPARE_DIR)/synth
+FLOW_DIR := $(SPARE_DIR)/flow
+LAYOUT_DIR := $(METAL_DIR)
+ROUTED_DIR := $(METAL_DIR)/eco
+LAYOUT_DESIGN := $(METAL_DESIGN)
+VIEWS_DIR := views/metal
+SIGNOFF_NAME := $(TOP)_metal
+GRADE_SETTINGS := flow/spare.tcl
+GRADE_INCLUDES := flow/lp.tcl flow/compact.tcl
+GRADE_PERIOD := $(LP_PERIOD)
+SLICE_TABLE := flow/slices_compact.tsv
+SPARE_TABLE := flow/spares_compact.tsv
+PICTURE_SCALE_WIDTH := 201.474
+FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
+RTL ?= $(call design_files,$(LP_DESIGN))
 else
-$(error LAYOUT is 1.0, 1.1, 1125, lp or compact, not $(LAYOUT))
+$(error LAYOUT is 1.0, 1.1, 1125, lp, compact, spare or metal, not $(LAYOUT))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LAYOUT_RTL = $(call design_files,$(LAYOUT_DESIGN))
@@ -108,14 +149,16 @@ RTL ?= $(call design_files,$(DESIGN))
 PARAMETERS ?=
 SLICE_TABLE ?= flow/slices.tsv
 # the abstract that the pins stage reads: release 1.1's for a drop-in, release 1.3's pin order for
-# the compact version
-PIN_ABSTRACT := $(if $(filter compact,$(LAYOUT)),views/lp/$(TOP).lef,views/1.1/$(TOP).lef)
+# the compact version, release 1.4's for the spare base
+PIN_ABSTRACT := $(if $(filter compact,$(LAYOUT)),views/lp/$(TOP).lef,$(if $(filter spare metal,$(LAYOUT)),views/compact/$(TOP).lef,views/1.1/$(TOP).lef))
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_INCLUDES) $(GRADE_SETTINGS)
 # the grade's period, in its content sums
 SUM_GRADE := $(if $(GRADE_SETTINGS), period $(GRADE_PERIOD))
-STAGES := floorplan pins macros grid scan slices global_place detail_place
+# the spare base fixes its spare clusters after the slices
+SPARE_STAGE := $(if $(filter spare metal,$(LAYOUT)),spares)
+STAGES := floorplan pins macros grid scan slices $(SPARE_STAGE) global_place detail_place
 
 .PHONY: all synth $(STAGES) place gds route picture picture-routed check-floorplan early bench bench-sim model-selftest ci signoff signoff-1.0 clean FORCE
 .DELETE_ON_ERROR:
@@ -156,7 +199,8 @@ macros_INPUT := $(FLOW_DIR)/pins.odb
 grid_INPUT := $(FLOW_DIR)/macros.odb
 scan_INPUT := $(FLOW_DIR)/grid.odb
 slices_INPUT := $(FLOW_DIR)/scan.odb $(SLICE_TABLE)
-global_place_INPUT := $(FLOW_DIR)/slices.odb constraints/func.sdc
+spares_INPUT := $(FLOW_DIR)/slices.odb $(SPARE_TABLE)
+global_place_INPUT := $(FLOW_DIR)/$(if $(SPARE_STAGE),spares,slices).odb constraints/func.sdc
 detail_place_INPUT := $(FLOW_DIR)/global_place.odb constraints/func.sdc
 
 define stage
@@ -296,15 +340,23 @@ ifneq ($(filter 1125 lp,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-dropin
 endif
 # the low-power version's memory clock gates, which open only in the cycles of an access
-ifneq ($(filter lp compact,$(LAYOUT)),)
+ifneq ($(filter lp compact spare metal,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-gate-activity
 endif
 # the compact version's channels between the power memories, read on the routed layout
-ifeq ($(LAYOUT),compact)
+ifneq ($(filter compact spare metal,$(LAYOUT)),)
 SIGNOFF_PROJECT_CHECKS += check-channels
 endif
+# the spare base, a drop-in for the abstract and straps of release 1.4, and the spare clusters
+ifneq ($(filter spare metal,$(LAYOUT)),)
+SIGNOFF_PROJECT_CHECKS += check-spares
+endif
+ifeq ($(LAYOUT),spare)
+SIGNOFF_PROJECT_CHECKS += check-dropin
+endif
 
-signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) $(if $(filter lp compact,$(LAYOUT)),lp-hold) handoff
+signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) $(if $(filter lp compact spare,$(LAYOUT)),lp-hold) \
+    $(if $(filter metal,$(LAYOUT)),metal-eco) handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
 	    || failed="$$failed sign-off"; \
@@ -340,4 +392,6 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/lp.mk
 include flow/compact.mk
+include flow/spare.mk
+include flow/metal.mk
 include tools/mutant_equivalence.mk

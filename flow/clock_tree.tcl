@@ -52,6 +52,30 @@ hook clock_tree
 if {[info exists clock_tree_extra_options]} { lappend clock_tree_options {*}$clock_tree_extra_options }
 clock_tree_synthesis {*}$clock_tree_options
 
+# buffers between a clock port and its tree's root, where the settings name them
+# A tree built for a new placement can come out a level shorter than the one that it replaces, and
+# the SoC balances its port registers to the insertion delay of that one, so the delay is put back
+# at the root, where every sink shares it.
+if {[info exists clock_root_buffers]} {
+    dict for {clock master} $clock_root_buffers {
+        set port_net [$block findNet $clock]
+        set loads [$port_net getITerms]
+        set root [[lindex $loads 0] getInst]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] clkroot_$clock]
+        set net [odb::dbNet_create $block clkroot_net_$clock]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$root getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "Clock tree: $master between $clock and [llength $loads] root loads, at [$root getName]"
+    }
+}
+
 # memory clock pins on a buffer of their own, beside the memory
 # Nearly every flip-flop lies behind a clock gate, and a memory must never take a gated clock. The
 # buffer therefore shares the input of the nearest leaf buffer that drives flip-flops with no gate
@@ -125,7 +149,9 @@ estimate_parasitics -placement
 # past the limit by 1% when the estimate met it exactly.
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+set hold_repair_options {}
+hook hold_repair
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 with_output_to_variable faults { check_placement -verbose }
 puts -nonewline $faults

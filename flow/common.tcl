@@ -48,6 +48,17 @@ proc save_stage {stage} {
 }
 
 # Stop the stage on a constraint that names nothing or leaves an endpoint untimed.
+# Take spare flip-flops as unclocked, since their clock pins are tied off until a metal change uses
+# them.
+proc without_spare_clocks {gaps} {
+    set pins {}
+    if {[regexp {Warning: There are \d+ unclocked register/latch pins\.\n((?:  \S+\n)*)} $gaps block pins]
+        && [llength [lsearch -all -inline -not $pins spare_*_flop*/CLK]] == 0} {
+        return [string map [list $block ""] $gaps]
+    }
+    return $gaps
+}
+
 proc read_constraints {} {
     global constraints platform
     with_output_to_variable messages { read_sdc $constraints }
@@ -61,7 +72,7 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance $::m9_resistance
     with_output_to_variable gaps { check_setup -verbose }
     puts -nonewline $gaps
-    if {[regexp {Warning} $gaps]} {
+    if {[regexp {Warning} [without_spare_clocks $gaps]]} {
         error "$constraints: check_setup finds gaps"
     }
 }

@@ -124,6 +124,7 @@ proc read_built_constraints {} {
     set_propagated_clock [all_clocks]
     with_output_to_variable gaps { check_setup -verbose }
     puts -nonewline $gaps
+    set gaps [without_spare_clocks $gaps]
     set block [ord::get_db_block]
     set listed 0
     foreach line [split $gaps \n] {

@@ -1,7 +1,8 @@
 # Global placement, timing driven
 
 source flow/common.tcl
-open_stage slices
+# the spare base starts from its fixed spare clusters
+open_stage [expr {[info exists spare_table] ? "spares" : "slices"}]
 read_constraints
 set_dont_use $dont_use_cells
 

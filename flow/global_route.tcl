@@ -31,7 +31,9 @@ estimate_parasitics -global_routing
 report_corners global_route.before
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+set hold_repair_options {}
+hook hold_repair
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 with_output_to_variable faults { check_placement -verbose }
 puts -nonewline $faults

@@ -27,8 +27,9 @@ handoff-lp: lp-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=lp
 
 # The hold ECO on the routed database, saved as the routed stage of its own folder, for the
-# low-power version and its compact version. The rules are read with the part's folders alone.
-ifneq ($(filter lp compact,$(LAYOUT)),)
+# low-power version, its compact version and the spare base. The rules are read with the part's
+# folders alone.
+ifneq ($(filter lp compact spare,$(LAYOUT)),)
 .PHONY: lp-hold
 HOLD_ECO_INPUTS := $(FLOW_DIR)/detail_route.odb flow/hold_eco.tcl flow/routed_report.tcl flow/corner_session.tcl \
     $(ROUTE_COMMON) constraints/func.sdc

@@ -68,6 +68,8 @@ puts "Scan: $gates clock gates take scan_en"
 set flops {core_clk {} fabric_clk {}}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Leave spare flip-flops out, since their scan enable is tied off until a metal change uses them.
+    if {[string match spare_* [$inst getName]]} continue
     foreach pattern $scan_exempt {
         if {[string match $pattern [$inst getName]]} { fail "synchronizer [$inst getName] is a scan flip-flop" }
     }

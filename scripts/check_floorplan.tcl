@@ -145,9 +145,13 @@ foreach net [$block getNets] {
 # scan: swapped registers, and chains once stitched
 set flops 0
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    # Count spare flip-flops apart, since they stay off the chains until a metal change uses them.
+    if {[string match spare_* [$inst getName]] && [string match SDFH* $master]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         incr flops
     } elseif {[string match DFF* $master]} {
         lappend plain [$inst getName]
@@ -219,6 +223,7 @@ foreach bterm [$block getBTerms] {
     if {[dict size $clocks] > 1} { fault "[$bterm getName] chain runs on [dict keys $clocks]" }
 }
 puts "$flops scan flip-flops, [llength $plain] synchronizer flip-flops, $chains chains stitched"
+if {$spare_flops} { puts "$spare_flops spare flip-flops out of the scan chains" }
 
 if {$faults} {
     puts "floorplan check: $faults faults"

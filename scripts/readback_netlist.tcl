@@ -75,6 +75,7 @@ foreach line [split $messages \n] {
     }
 }
 with_output_to_variable gaps { check_setup -verbose }
+set gaps [without_spare_clocks $gaps]
 set listed 0
 set unconstrained {}
 foreach line [split $gaps \n] {

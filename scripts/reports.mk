@@ -111,8 +111,9 @@ $(MEMORY_CLOCK_REPORTS): $(REPORT_DIR)/memory_clocks_%.txt: $(REPORT_ROUTED) scr
     flow/corner_session.tcl flow/memory_gates.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call corner_report,memory_clocks,memory-clocks,MEMORY_CLOCKS)
 
-# The compact version's FF report takes each pin's setup cap from the SS report.
-ifeq ($(LAYOUT),compact)
+# The compact version's FF report takes each pin's setup cap from the SS report, as do the spare
+# base's and the metal revision's.
+ifneq ($(filter compact spare metal,$(LAYOUT)),)
 $(REPORT_DIR)/memory_clocks_ff.txt: $(REPORT_DIR)/memory_clocks_ss.txt
 $(REPORT_DIR)/memory_clocks_ff.txt: export MEMORY_CLOCKS_SETUP = $(REPORT_DIR)/memory_clocks_ss.txt
 endif
@@ -161,3 +162,20 @@ $(BAND_REPORT): $(BAND_DEF) $(BAND_FILE) scripts/band_table.py flow/units.py
 
 band-table: $(BAND_REPORT)
 	@cat $(BAND_REPORT)
+
+# Hold buffers of a layout by the stage that inserted them, the unit that they feed and the kind of
+# path, read from each stage's database after placement and from the routed one. The report builds
+# no database, so it fails on a stage that has not run.
+.PHONY: hold-buffers
+
+HOLD_BUFFERS_REPORT = $(REPORT_DIR)/hold_buffers.txt
+
+hold-buffers: scripts/hold_buffers.tcl $(FLOW_COMMON)
+	@mkdir -p $(REPORT_DIR)
+	@echo "report hold-buffers $(LAYOUT)"
+	@HOLD_BUFFERS_ROUTED=$(ROUTED_DIR)/detail_route.odb HOLD_BUFFERS_REPORT=$(HOLD_BUFFERS_REPORT) $(FLOW_ENV) \
+	    $(ROUTER) scripts/hold_buffers.tcl > $(REPORT_DIR)/hold_buffers.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/hold_buffers.log | tail -5; \
+	    echo "hold-buffers failed, log in $(REPORT_DIR)/hold_buffers.log"; rm -f $(HOLD_BUFFERS_REPORT); exit 1; fi
+	@cat $(HOLD_BUFFERS_REPORT)
