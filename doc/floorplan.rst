@@ -1480,16 +1480,22 @@ point to the nearest free place, within 8 µm, outside the keep-outs:
 
 A point with no free place within 8 µm lies inside a memory or a channel,
 and is dropped. 14 of the 63 points are dropped. The pitch is chosen from
-the distance between a flip-flop and its nearest cluster. Half the pitch
-each way is 18.3 µm along the wires, and the clusters next to dropped
-points carry a little more. A wire of 20 µm adds about 1 ps of its own at
-SS (32 Ω and 0.17 fF a micron) and, through its 3.5 fF, about 10 ps to an
-x1 gate's delay, so a change through one spare gate and back costs about
-20 ps of wire beyond the gate's own delay. The fabric_clk paths of the
-register unit, where the planned change lies, have more than a
-nanosecond of slack. A change on a core path needs that much slack too,
-and the largest distance that the layout reaches is given by ``make
-check-spares``.
+the distance between a flip-flop and its nearest cluster: half the pitch
+each way is 18.3 µm along the wires, which holds for every unit outside the
+writer channel (20.5 µm at most in the spare base, ``make check-spares``).
+The writer channel is kept free of clusters, because its read registers
+fill it to 97% in its densest bins, so its flip-flops lie up to 66.6 µm
+from a cluster (``u_writer.u_skid``, at the channel's north end).
+
+At SS a wire of 20 µm has about 650 Ω and 3.5 fF (32 Ω and 0.17 fF a
+micron). It adds about 1 ps of its own and, at about 5 ps a femtofarad,
+18 ps to an x1 gate's delay, so a change through one spare gate and back
+costs about 40 ps of wire beyond the gate's own delay. A wire of 66.6 µm
+adds about 70 ps to an x1 gate, or about 30 ps behind the cluster's x4
+buffer. The core paths have as little as 17 ps of slack at SS after the
+trees, so a change on a core path takes a path with at least that much
+more slack, while the fabric_clk paths of the register unit, where the
+planned change lies, have more than 600 ps.
 
 Ties and checks
 ^^^^^^^^^^^^^^^

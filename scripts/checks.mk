@@ -7,6 +7,7 @@ CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 
 .PHONY: checks check-slices check-vt check-outline check-clock-gating check-channels
 .PHONY: check-slices-only check-vt-only check-outline-only check-clock-gating-only check-floorplan-only check-channels-only
+.PHONY: check-spares check-spares-only
 
 # Run one check in the router, show its report and keep the whole log. The check fails on its own
 # exit status, also when the router stops before the check ends.
@@ -37,6 +38,14 @@ check-clock-gating: $(ROUTED_DIR)/detail_route.odb
 check-channels: $(ROUTED_DIR)/detail_route.odb
 	$(call run_check,channels)
 
+# the spare clusters, tied and open in the base layers and tied or used in the metal revision
+SPARE_STATE ?= $(if $(filter metal,$(LAYOUT)),metal,base)
+check-spares check-spares-only: export SPARE_TABLE := $(SPARE_TABLE)
+check-spares check-spares-only: export CHECK_SPARE_STATE := $(SPARE_STATE)
+
+check-spares: $(ROUTED_DIR)/detail_route.odb
+	$(call run_check,spares)
+
 checks: check-slices check-vt check-outline check-clock-gating
 
 # The checks alone, on the built files as they stand. These have no prerequisites, so that a
@@ -55,6 +64,9 @@ check-clock-gating-only:
 
 check-channels-only:
 	$(call run_check,channels)
+
+check-spares-only:
+	$(call run_check,spares)
 
 check-floorplan-only:
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def $(FLOW_ENV) $(ROUTER) scripts/check_floorplan.tcl
