@@ -47,10 +47,41 @@ if {[info exists clock_gate_vt]} {
 # trees on M5 estimates
 estimate_parasitics -placement
 set_wire_rc -clock -layer M5
+# register clock gate places before the tree, for the channel rule below
+set gate_places {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { dict set gate_places [$inst getName] [$inst getLocation] }
+}
+foreach pair $memory_gates {
+    dict unset gate_places [[lindex $pair 0] getName]
+}
+
 set clock_tree_options {}
 hook clock_tree
 if {[info exists clock_tree_extra_options]} { lappend clock_tree_options {*}$clock_tree_extra_options }
 clock_tree_synthesis {*}$clock_tree_options
+
+# clock gates out of the power memories' channels
+# The tree builder moves clock gates toward their registers, and from detailed placement on the
+# channels are soft blockages that take buffers alone. A gate that the builder moved into a channel
+# goes to the channel's edge on the side of its place before the tree, and is legalized below.
+foreach blockage [$block getBlockages] {
+    set channel [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {![dict exists $gate_places [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax] ||
+            [$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax]} continue
+        lassign [dict get $gate_places [$inst getName]] old_x old_y
+        if {$old_x < ([$channel xMin] + [$channel xMax]) / 2} {
+            set x [expr {[$channel xMin] - [$box getDX]}]
+        } else {
+            set x [$channel xMax]
+        }
+        $inst setLocation $x [$box yMin]
+        puts "Clock tree: [$inst getName] moved out of the channel at [ord::dbu_to_microns [$channel xMin]] um"
+    }
+}
 
 # buffers between a clock port and its tree's root, where the settings name them
 # A tree built for a new placement can come out a level shorter than the one that it replaces, and
