@@ -1516,10 +1516,10 @@ number. The other layouts have no such names and keep their DEF digests.
 The sign-off command's logic checks see the spares as follows.
 
 * Structure: every spare gate's output is constant, because its inputs are
-  tied, and its output drives nothing. The cells are listed as
-  constant_output in ``[[allow]]`` entries of the part's sign-off
-  configuration, with that reason, and so are the tie nets' unread inputs
-  if the check reports them.
+  tied, and its output drives nothing. The check recognizes spare cells by
+  themselves and reports none of them, so the configurations carry no
+  ``[[allow]]`` entry for them: an entry for ``spare_*`` fails as a name
+  that matches no finding (run r40).
 * Equivalence: the spare flip-flops are registers that the RTL does not
   have. With their clock tied they hold their start state, and their
   outputs reach no port, so they fall out of the compare of outputs and
@@ -1534,9 +1534,15 @@ The project's own checks take them as follows.
   needs no exemption.
 * Power-up: a spare flip-flop holds an unknown value from power-up, but its
   output is open, so no control output sees it.
-* Gate activity: a spare flip-flop has no clock, so it is no register of a
-  clock domain. The check lists it apart and leaves it out of the gated
-  share.
+* Clock gating: a spare flip-flop whose clock pin is tied off is no
+  register of a clock domain, so the check counts it apart and leaves it
+  out of the gated share. A spare flip-flop that a metal change clocks is
+  traced like any other register.
+* Scan shift: the chain table takes the spare flip-flops out by name, as
+  the scan stitch stage does, so they are neither shifted nor reported as
+  flip-flops in no chain.
+* Gate activity: the runs watch the 16 memory clock pins, which no spare
+  reaches.
 
 ``make check-spares`` reads a layout and reports each cluster with its
 place, cells and their state, and the largest distance from a flip-flop

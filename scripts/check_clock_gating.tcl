@@ -227,8 +227,15 @@ proc count {unit column} {
 }
 set ungated {}
 set opened {}
+set spare_flops 0
 foreach iterm $registers {
     set inst [$iterm getInst]
+    # Leave out spare flip-flops whose clock is tied off, since they hold no state until a metal
+    # change clocks them.
+    if {[string match spare_* [$inst getName]] && [constant_of [$iterm getNet] 0] ne ""} {
+        incr spare_flops
+        continue
+    }
     set result [trace_clock [$iterm getNet] 0]
     set name [register_name $inst]
     set unit [list [unit_of $name] [dict get $result port]]
@@ -252,6 +259,7 @@ foreach iterm $registers {
         dict lappend ungated $unit [list $name [dict get $result port] [string map {\\ {}} [$inst getName]]]
     }
 }
+if {$spare_flops} { puts "clock_gating: $spare_flops spare flip-flops with their clock tied off, left out" }
 foreach gate [dict keys $opened] {
     fault "clock gate [string map {\\ {}} $gate] has an enable tied to 1 and gates nothing"
 }

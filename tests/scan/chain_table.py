@@ -40,7 +40,9 @@ for chain in range(count):
 listed = collections.Counter(flop for chain in chains.values() for flop, _ in chain.values())
 twice = sorted(flop for flop, times in listed.items() if times > 1)
 netlist = pathlib.Path(arguments.netlist).read_text()
-scan_flops = set(re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", netlist, re.M))
+# Spare flip-flops stay off the chains until a metal change uses them.
+scan_flops = {flop for flop in re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", netlist, re.M)
+              if not re.match(r"spare_\d+_flop", flop)}
 unlisted = sorted(scan_flops - set(listed))
 absent = sorted(set(listed) - scan_flops)
 for problem, flops in (("listed twice", twice), ("in no chain", unlisted), ("not scan flip-flops of the netlist", absent)):
