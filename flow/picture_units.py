@@ -2,6 +2,7 @@
 
 import collections
 import os
+import re
 import sys
 
 import pya
@@ -161,7 +162,9 @@ scale_width = float(globals().get("scale_width") or (die[2] - die[0]))
 scale = (width - margin_left - margin_right) / scale_width
 die_height = (die[3] - die[1]) * scale
 legend_top = margin_top + die_height + 46
-legend_rows = 3
+# a fourth legend row for the spare clusters, where the layout has them
+has_spares = any(re.match(r"spare_\d+_", plain(name)) for name in cells)
+legend_rows = 4 if has_spares else 3
 height = int(legend_top + legend_rows * 24 + 16)
 
 
@@ -204,6 +207,26 @@ painter.setRenderHint(pya.QPainter.Antialiasing, False)
 for name in sorted(logic, key=lambda name: label.get(name, -1)):
     unit = label.get(name)
     painter.fillRect(rectangle(*box_of(name)), grey if unit is None else colours[unit])
+
+# mark the spare clusters, where the layout has them
+spare_colour = "#e0007a"
+spare_boxes = {}
+for name in cells:
+    match = re.match(r"spare_(\d+)_", plain(name))
+    if match:
+        x0, y0, x1, y1 = box_of(name)
+        box = spare_boxes.get(match.group(1), (x0, y0, x1, y1))
+        spare_boxes[match.group(1)] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+painter.setRenderHint(pya.QPainter.Antialiasing, True)
+for x0, y0, x1, y1 in spare_boxes.values():
+    centre = point((x0 + x1) / 2, (y0 + y1) / 2)
+    painter.setPen(pya.Qt.NoPen)
+    painter.fillRect(rectangle(x0, y0, x1, y1), pya.QColor(spare_colour))
+    painter.setPen(pen(spare_colour, 2.0))
+    painter.setBrush(pya.Qt.NoBrush)
+    painter.drawEllipse(centre, 4 * scale, 4 * scale)
+if spare_boxes:
+    print(f"picture: {len(spare_boxes)} spare clusters marked")
 
 # draw the memories with their names and pin edges
 painter.setRenderHint(pya.QPainter.Antialiasing, True)
@@ -290,6 +313,8 @@ painter.drawText(pya.QPointF(bar_start + 20 * scale + 6, bar_y + metrics.ascent(
 entries = [(unit_name, pya.QColor(colour), None) for unit_name, colour, _ in legend]
 entries.append((neutral[0], grey, None))
 entries.append(("memory, pins on the thick edge", pya.QColor(memory_fill), pya.QColor("#404040")))
+if spare_boxes:
+    entries.append(("spare cluster, ringed", pya.QColor(spare_colour), None))
 legend_font = font(13)
 painter.setFont(legend_font)
 metrics = pya.QFontMetricsF(legend_font)
