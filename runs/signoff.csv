@@ -75,3 +75,33 @@ mmse_detector_lp,setup_slack_ns,0.017372
 mmse_detector_lp,synth_cells,48234
 mmse_detector_lp,timed_endpoints,56229
 mmse_detector_lp,wire_length_um,381067
+mmse_detector_metal,bench_prb_cycles,10022
+mmse_detector_metal,bench_prb_cycles_mixed,10022
+mmse_detector_metal,cell_area_um2,9316.39
+mmse_detector_metal,core_area_um2,20862.5
+mmse_detector_metal,die_area_um2,22156.5
+mmse_detector_metal,excepted_endpoints,498
+mmse_detector_metal,exceptions,16
+mmse_detector_metal,hold_slack_ns,0.008546
+mmse_detector_metal,max_delays_ns,0.941
+mmse_detector_metal,period_ns,0.941
+mmse_detector_metal,power_mw,32.7491
+mmse_detector_metal,setup_slack_ns,0.023663
+mmse_detector_metal,synth_cells,48124
+mmse_detector_metal,timed_endpoints,56229
+mmse_detector_metal,wire_length_um,369040
+mmse_detector_spare,bench_prb_cycles,10022
+mmse_detector_spare,bench_prb_cycles_mixed,10022
+mmse_detector_spare,cell_area_um2,9316.39
+mmse_detector_spare,core_area_um2,20862.5
+mmse_detector_spare,die_area_um2,22156.5
+mmse_detector_spare,excepted_endpoints,498
+mmse_detector_spare,exceptions,16
+mmse_detector_spare,hold_slack_ns,0.008546
+mmse_detector_spare,max_delays_ns,0.941
+mmse_detector_spare,period_ns,0.941
+mmse_detector_spare,power_mw,32.7483
+mmse_detector_spare,setup_slack_ns,0.023663
+mmse_detector_spare,synth_cells,48234
+mmse_detector_spare,timed_endpoints,56229
+mmse_detector_spare,wire_length_um,368936
