@@ -894,6 +894,38 @@ run that made them. Where a figure misses the 5 ps, the table is the
 part's own clock table, and you must balance to it and not to release
 1.4's.
 
+.. list-table:: Mean insertion delay of the spare base (ps, run r40)
+   :header-rows: 1
+
+   * - Clock
+     - Part
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - release 1.4
+     - 211.0
+     - 160.8
+     - 134.1
+   * - core_clk
+     - spare base
+     - 214.7
+     - 163.6
+     - 136.1
+   * - fabric_clk
+     - release 1.4
+     - 71.8
+     - 54.0
+     - 44.1
+   * - fabric_clk
+     - spare base
+     - 75.1
+     - 56.5
+     - 46.1
+
+Every figure lies within 3.7 ps of release 1.4's, so the spare base is a
+drop-in for release 1.4 and you can keep balancing to release 1.4's table.
+
 The metal revision has the spare base's abstract, straps, clock trees and
 scan chains, because no cell moves. Its views are in ``views/metal``, and
 those of the spare base in ``views/spare``. The block places no decap
