@@ -179,3 +179,16 @@ hold-buffers: scripts/hold_buffers.tcl $(FLOW_COMMON)
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(REPORT_DIR)/hold_buffers.log | tail -5; \
 	    echo "hold-buffers failed, log in $(REPORT_DIR)/hold_buffers.log"; rm -f $(HOLD_BUFFERS_REPORT); exit 1; fi
 	@cat $(HOLD_BUFFERS_REPORT)
+
+# The spare cells' leakage at TT by cell type, against the other standard cells and the memories, in
+# a session of the one corner. A layout without spare cells fails.
+.PHONY: spare-leakage
+
+SPARE_LEAKAGE_REPORT := $(REPORT_DIR)/spare_leakage_tt.txt
+
+$(SPARE_LEAKAGE_REPORT): $(REPORT_DIR)/spare_leakage_%.txt: $(REPORT_ROUTED) scripts/spare_leakage.tcl \
+    flow/corner_session.tcl $(FLOW_COMMON)
+	$(call corner_report,spare_leakage,spare-leakage,SPARE_LEAKAGE)
+
+spare-leakage: $(SPARE_LEAKAGE_REPORT)
+	@cat $(SPARE_LEAKAGE_REPORT)
