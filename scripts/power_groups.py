@@ -30,6 +30,7 @@ def load(folder):
 
     # sum the instances by kind, in mW
     groups = collections.defaultdict(float)
+    leakages = collections.defaultdict(float)
     counts = collections.Counter()
     memories = {}
     flavours = collections.Counter()
@@ -47,7 +48,9 @@ def load(folder):
             if not match:
                 sys.exit(f"power groups: cell {cell} of {name} has no flavour")
             flavours[match.group(1)] += 1
-            if re.match(r"hold\d+$", name):
+            if name.startswith("spare_"):
+                kind = "spare cells"
+            elif re.match(r"hold\d+$", name):
                 kind = "hold buffers"
             elif cell.startswith("ICG"):
                 kind = "clock gates"
@@ -56,6 +59,7 @@ def load(folder):
             else:
                 continue
             groups[kind] += total
+            leakages[kind] += float(row["leakage_w"]) * 1e3
             counts[kind] += 1
 
     # read the drop of each rail
@@ -67,7 +71,7 @@ def load(folder):
     if set(drops) != {"VDD", "VSS"}:
         sys.exit(f"power groups: {folder}/report.json has no drop for VDD and VSS")
     cells = sum(flavours.values())
-    return {"name": report["name"], "figures": figures, "groups": groups, "counts": counts, "memories": memories,
+    return {"name": report["name"], "figures": figures, "groups": groups, "leakages": leakages, "counts": counts, "memories": memories,
             "flavours": {flavour: 100.0 * flavours[flavour] / cells for flavour in ("SL", "L", "R")}, "drops": drops}
 
 
@@ -78,6 +82,8 @@ for name in FIGURES:
     print(f"{name:{width}}" + "".join(f"{run['figures'][name]:22.3f}" for run in runs))
 for kind in ("clock buffers", "clock gates", "hold buffers"):
     print(f"{kind:{width}}" + "".join(f"{run['groups'][kind]:15.3f} ({run['counts'][kind]:>5})" for run in runs))
+# spare cells: their leakage in uW, since their inputs are tied and they switch only once a metal change uses them
+print(f"{'spare cells, leakage (uW)':{width}}" + "".join(f"{run['leakages']['spare cells'] * 1e3:15.3f} ({run['counts']['spare cells']:>5})" for run in runs))
 for memory in sorted(runs[0]["memories"]):
     print(f"{memory:{width}}" + "".join(f"{run['memories'].get(memory, (float('nan'), 0))[0]:22.3f}" for run in runs))
 for flavour in ("SL", "L", "R"):
