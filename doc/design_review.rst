@@ -531,7 +531,9 @@ Release 1.5
 The plan of release 1.5 (the spare base and the metal revision) lists the
 findings below, each with its failing case and the fix that the release
 carries. The runs named here are the spare base's layout and sign-off
-(r40) and the metal revision's ECO and sign-off (r41).
+(r40) and the metal revision's ECO and sign-off (r41); the release runs
+from a fresh clone of the release commit (r42, r43) rebuilt the same
+layouts and passed the same checks.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +568,7 @@ carries. The runs named here are the spare base's layout and sign-off
        high from five fabric cycles before the read until config_busy reads
        0), and the metal revision's tests run a core reset 0 to 3 fabric
        cycles before the read and a fabric reset after the write.
-     - the metal revision's tests (r41)
+     - the metal revision's tests (r41, r43)
    * - 3
      - Release 1.4's scan stitch stage fails on a scan flip-flop whose scan
        enable is not on scan_en, and its floorplan check counts every scan
@@ -585,4 +587,4 @@ carries. The runs named here are the spare base's layout and sign-off
        clock's mean insertion delay within 5 ps of release 1.4's at SS, TT
        and FF, otherwise it has its own clock table (integration notes, The
        spare base and the metal revision).
-     - ``make port-clocks LAYOUT=spare`` (r40)
+     - ``make port-clocks LAYOUT=spare`` (r40, r42)

@@ -413,3 +413,45 @@ placement, without taps and memories.
      - 0
      - 55,057
      - 9,265
+   * - `r40 <r40_spare_base_signoff_recorded.rst>`_
+     - caa7277
+     - recorded whole run of the spare base, SIGNOFF PASS
+     - +23.7 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,395
+     - 9,316
+   * - `r41 <r41_metal_revision_signoff_recorded.rst>`_
+     - caa7277
+     - recorded whole run of the metal revision, SIGNOFF PASS
+     - +23.7 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,395
+     - 9,316
+   * - `r42 <r42_release_spare.rst>`_
+     - d9a1c18
+     - make signoff-spare from a clean checkout and the release run of the
+       spare base, SIGNOFF PASS
+     - +23.7 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,395
+     - 9,316
+   * - `r43 <r43_release_metal.rst>`_
+     - d9a1c18
+     - make signoff-metal from a clean checkout and the release run of the
+       metal revision, SIGNOFF PASS
+     - +23.7 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,395
+     - 9,316
