@@ -305,10 +305,12 @@ below are those of the interface document (Resets).
    * - Reset
      - What the neighbours see during the reset
      - First transfer after release
-   * - ``core_rst_n`` alone
+   * - ``core_rst_n`` alone, low for at least two core_clk periods with
+       core_clk running
      - ``sample_tready``, ``estimate_tready``, ``layer_tvalid`` and
-       ``layer_tlast`` are 0. The AHB port keeps working, and STATUS reads
-       as 0 except ``config_busy``.
+       ``layer_tlast`` are 0 from the third core_clk edge after
+       ``core_rst_n`` falls until after the reset ends. The AHB port keeps
+       working, and STATUS reads as 0 except ``config_busy``.
      - A beat in the first core cycle after the reset ends is taken if its
        port shows tready. Each input drops beats up to its next start mark.
    * - ``fabric_rst_n`` alone
@@ -318,18 +320,22 @@ below are those of the interface document (Resets).
        rises is taken.
 
 ``core_rst_n`` is synchronized by two core_clk flip-flops, for assertion
-and release alike, so it may come from any clock domain. The tready and
-tvalid outputs fall at the first core_clk edge after the synchronizer's
-output falls, and every other core register is reset one edge later. A
+and release alike, so it may come from any clock domain. It must stay low
+for at least two core_clk periods with core_clk running, since a pulse
+that no core_clk edge samples resets nothing. The tready and tvalid
+outputs are 0 from the third core_clk edge after ``core_rst_n`` falls,
+the first edge after the synchronizer's output falls, until after the
+reset ends, and every other core register is reset one edge later. A
 beat that moves before then is taken or given by logic not yet in reset.
-The testbench's core reset run includes pulses of one core_clk cycle.
+The testbench's core reset run also includes pulses of one core_clk
+cycle, shorter than that minimum.
 
 During a core reset every PRB in flight is lost. A layer packet that was
 being sent never gets its tlast, so your demapper must take
 ``layer_tuser[8]``, which marks the first beat of the next packet, as the
-end of a cut one. STATUS reads as 0, except ``config_busy``, from about two
-fabric cycles after ``core_rst_n`` falls until the first status transfer
-after release. After release the core takes the configuration again before
+end of a cut one. STATUS reads as 0, except ``config_busy``, from the
+fifth or sixth fabric_clk edge after ``core_rst_n`` falls until the first
+status transfer after release. After release the core takes the configuration again before
 it accepts the first estimate beat. The estimate port then waits for a
 header (``estimate_tuser``) and the sample port for ``sample_tuser[8]``,
 and pairing resumes by PRB number.

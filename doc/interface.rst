@@ -157,7 +157,9 @@ wrong order would show as a wrong answer in the run named.
      - halves alternate by PRB; a filter phase starts only when its half
        has been read for the last time by the data phase before, so the
        last reads of data(p − 1) are in flight while filter(p + 1) writes
-       the other half
+       the other half. At LANES = 3 the filter of PRB p + 1 starts only
+       after the data phase of PRB p has ended, because the third lane's
+       coefficients have one set of flip-flops
      - workload, mixed
    * - staging ring
      - writes of new beats and reads of the data phase
@@ -198,13 +200,15 @@ data phase and carries the values that the registers hold then. The core
 takes it at the third core edge after that fabric edge, or at the fourth
 when a synchronizer resolves late. STATUS.config_busy is 1 from the data
 phase of the write until the core has taken the last configuration and two
-status transfers have followed. A PRB uses the configuration in force in
+status transfers have followed. A write raises config_busy if it selects
+CONFIG bits 2:0, any byte of PIVOT_FLOOR, or writes clear_errors = 1.
+Other writes leave it alone. A PRB uses the configuration in force in
 the core when its header is accepted. clear_errors clears the sticky bits
 at the core edge after the one that takes it, and leaves prb_count alone.
 
 STATUS is a mirror of the core's status, renewed by transfers that repeat
-while the core runs, so a STATUS read lags the core by up to about twenty
-fabric cycles.
+while the core runs, so a STATUS read lags the core by at most twenty
+fabric cycles (50 ns).
 
 In the table, a header counts from the edge at which it is taken at an idle
 north port, and a write from the edge that ends its data phase.
@@ -219,7 +223,7 @@ north port, and a write from the edge that ends its data phase.
        register
      - the read returns the written value
      - fabric_reset
-   * - a STATUS read in the data phase of a CONFIG or PIVOT_FLOOR write
+   * - a STATUS read in the data phase of a write that raises config_busy
      - config_busy reads 1
      - fabric_reset
    * - a write while an earlier configuration is on its way
@@ -272,9 +276,11 @@ Core reset alone
 ^^^^^^^^^^^^^^^^
 
 core_rst_n is synchronized by two core_clk flip-flops for assertion and
-release alike. At the first edge after the synchronizer's output falls,
-sample_tready, estimate_tready, layer_tvalid and layer_tlast become 0. At
-the next edge
+release alike, so it must stay low for at least two core_clk periods with
+core_clk running. A pulse that no core_clk edge samples resets nothing.
+sample_tready, estimate_tready, layer_tvalid and layer_tlast are 0 from
+the third core_clk edge after core_rst_n falls, the first edge after the
+synchronizer's output falls, until after the reset ends. At the next edge
 every other core register is reset. A beat that moved at the first edge
 was taken or given by logic that was not yet in reset.
 
@@ -282,13 +288,12 @@ During the reset every PRB in flight is lost, the bundle totals become
 invalid and the sticky status and PRB count return to 0. A layer packet
 that was being sent never gets its tlast. The fabric domain keeps its
 registers, and AHB transfers complete as usual. STATUS reads as 0, except
-config_busy, from about five fabric cycles after core_rst_n falls until the
-first status transfer after release. The reset passes the core's
-synchronizer, the core reset and link reset registers and the fabric
-synchronizer before it clears the mirror, and in simulation the mirror
-reads 0 from the fifth or sixth fabric edge after core_rst_n falls. config_busy stays 1 until the core has
-taken the configuration again, and a configuration written during the reset
-is the one that the core takes after it.
+config_busy, from the fifth or sixth fabric edge after core_rst_n falls
+until the first status transfer after release, because the reset passes
+the core's synchronizer, the core reset and link reset registers and the
+fabric synchronizer before it clears the mirror. config_busy stays 1 until
+the core has taken the configuration again, and a configuration written
+during the reset is the one that the core takes after it.
 
 After release the sticky bits hold the events raised since the reset
 ended, until a CONTROL write that ends after the release clears them. A
@@ -318,13 +323,15 @@ Fabric reset alone
 
 fabric_rst_n is the fabric domain's synchronous reset. The registers
 return to their reset values and the fabric side sends them to the core,
-which applies them from the next header on. Traffic keeps flowing. A
+which applies them from the next header on. config_busy reads 1 until the
+core has taken the defaults, so a header accepted after a STATUS read of
+config_busy = 0 uses them. Traffic keeps flowing. A
 transfer in the first fabric cycle after fabric_rst_n rises is taken.
 During the reset the slave answers OKAY with zero read data, and an AHB
 master must not start transfers, as AHB-Lite requires.
 
-STATUS reads 0, apart from config_busy, until the first status transfer
-after the reset, at least eight fabric cycles after fabric_rst_n rises.
+STATUS reads 0, apart from config_busy and, in the metal revision,
+core_ready, until the first status transfer after the reset, at least eight fabric cycles after fabric_rst_n rises.
 It then shows the core's sticky bits and PRB count again, which the
 fabric reset leaves alone (``+test=fabric_reset``).
 

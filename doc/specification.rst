@@ -276,29 +276,32 @@ signed 8-bit difference d = (S − P) mod 256, read as −128 to 127:
 
 Pairing waits while either side has nothing unpaired. A dropped PRB is not
 answered on the east port, and layer_tuser lets the demapper see the gap.
+A dropped PRB may still set pivot_floor, since its context passes through
+Gram, inversion and filter before it retires.
 
 Packet framing and errors
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A packet starts on a beat that carries the start mark (estimate_tuser for
 estimates, sample_tuser[8] for samples). Beats outside a packet are
-dropped. This is how each input finds the next packet start after a core
-reset.
+dropped and set no STATUS bit. This is how each input finds the next
+packet start after a core reset.
 
 * A tlast that comes early ends the packet. The missing beats are taken as
   zeros, so the packet still has its full length inside the block, and
   the STATUS bit tlast_error is set.
 * A start mark inside a packet also ends the packet early, as above, and
   the marked beat starts the next packet.
-* A packet whose tlast does not come on its last beat sets tlast_error,
-  and the beats after its last beat are dropped up to and including the
-  tlast.
+* A packet whose tlast does not come on its last beat sets tlast_error at
+  its last beat, and the beats after its last beat are dropped as beats
+  outside a packet, so a start mark among them starts the next packet.
 * A header with a layer count outside 2 to 8 sets header_error. Its rows
   are consumed and dropped, with no power update and no ranking, and its
   estimate half is freed at once. The PRB still takes a context and is
   paired with its sample packet, whose samples are consumed and dropped.
   It is answered in order with 144 beats of zeros in the 2-layer layout
-  (one beat an RE), with its PRB number on layer_tuser.
+  (one beat an RE), with its PRB number on layer_tuser. Its zero beats may
+  leave before its sample REs have arrived.
 
 Number formats
 --------------
@@ -377,8 +380,9 @@ fma(a, b, c) is IEEE 754 binary32 fusedMultiplyAdd, a × b + c rounded once
 to nearest even, with these rules:
 
 * Subnormal inputs are taken as zero of the same sign.
-* A result whose magnitude after rounding is below 2⁻¹²⁶ is flushed to
-  zero, keeping the sign of the exact result.
+* A result whose magnitude, rounded to 24 significant bits as though the
+  exponent range were unbounded, is below 2⁻¹²⁶ is flushed to zero,
+  keeping the sign of the exact result.
 * A result too large rounds to infinity.
 * An invalid operation (∞ × 0, or ∞ − ∞) or a NaN input gives 0x7FC00000.
 * An exact zero sum is +0, or −0 when both a × b and c are −0.
@@ -504,12 +508,15 @@ row of G⁻¹ (8 entries) in flip-flops, loaded at the start of each round.
 In the data phase all lanes work on the same beam in the same cycle. One
 coefficient word holds the two coefficients that lanes 0 and 1 use
 together. With LANES = 3 the third lane's coefficients (two layers, 32
-words) are kept in flip-flops, and an RE takes 48 cycles.
+words) are kept in flip-flops, and an RE takes 48 cycles. At LANES = 3 the
+filter of PRB p + 1 starts only after the data phase of PRB p has ended,
+because the third lane's coefficients have one set of flip-flops.
 
 The phases follow each other with no drain: the next phase's first
 operands are read while the last sums of the previous phase are still in
 the lanes. The ranker (about 100 cycles) and the inversion (at most 1,500
-cycles for 8 layers) run beside the lanes.
+cycles for 8 layers) run beside the lanes. On the sustained workload a PRB
+takes its lane cycles plus at most 40 cycles, at either value of LANES.
 
 Memories
 --------
@@ -579,7 +586,21 @@ filter of PRB p + 1 take up to about 2,400 cycles after its estimate
 packet ends (257 beats, about 100 cycles of ranking, 288 of Gram, 1,500
 of inversion and 512 of filter at LANES = 2). So the estimate packet of
 PRB p + 1 must end at least 2,400 cycles before the data phase of PRB p
-ends, which is within the first 6,800 cycles of that data phase.
+ends, which is within the first 6,800 cycles of that data phase. At
+LANES = 3, where the filter waits for the data phase, the estimate packet
+of PRB p + 1 must end about 1,800 cycles (ranking, 192 of Gram and 1,500
+of inversion) before the data phase of PRB p ends, which is within the
+first 5,100 cycles of that data phase.
+
+With the estimates leading so, the first beat of PRB p + 1 leaves the
+east port at most one RE's lane cycles of PRB p + 1 plus 100 cycles after
+the last beat of PRB p at LANES = 2. At LANES = 3 the filter phase of
+PRB p + 1 comes on top.
+
+A PRB whose estimate packet reaches an idle block, with its samples
+arriving in time, gives its first beat at most 2,600 cycles (LANES = 2) or
+2,300 cycles (LANES = 3) after its estimate packet ends: ranking, Gram,
+inversion (at most 1,500), filter and one RE.
 
 Registers
 ---------
@@ -616,7 +637,8 @@ select. Unmapped addresses read as 0 and ignore writes.
      - CONTROL
      - WO
      - 0
-     - bit 0 clear_errors: writing 1 clears the sticky STATUS bits
+     - bit 0 clear_errors: writing 1 clears the sticky STATUS bits; reads
+       as 0
    * - 0x010
      - STATUS
      - RO
@@ -625,8 +647,9 @@ select. Unmapped addresses read as 0 and ignore writes.
        estimate_dropped, 4 pivot_floor; bit 8 config_busy; bits 31:16
        prb_count, PRBs answered modulo 2¹⁶
 
-An exponent field of 0 in PIVOT_FLOOR is used as 1 and a field of 255 as
-254, so f is always a positive normal number.
+Bits without a field read as 0 and ignore writes. An exponent field of 0
+in PIVOT_FLOOR is used as 1 and a field of 255 as 254, so f is always a
+positive normal number.
 
 The metal revision of release 1.5 reads ID as 0x4D4D0002 and adds
 core_ready in STATUS bit 9 (The spare base and the metal revision).
@@ -668,10 +691,11 @@ the synchronizer's output follows the reset port. ASAP7's scan
 flip-flops have no asynchronous reset, so every core register is reset
 synchronously.
 
-A core reset alone clears all core state and every PRB in flight. While
-it lasts, sample_tready, estimate_tready, layer_tvalid and layer_tlast
-are 0. After it,
-each input drops beats up to its next packet start, and pairing resumes
+A core reset alone clears all core state and every PRB in flight.
+core_rst_n must stay low for at least two core_clk periods with core_clk
+running. sample_tready, estimate_tready, layer_tvalid and layer_tlast are
+0 from the third core_clk edge after core_rst_n falls until after the
+reset ends. After it, each input drops beats up to its next packet start, and pairing resumes
 by PRB number. The registers keep their values, and the core takes the
 configuration again before it accepts the first estimate beat. The sticky
 bits then hold the events raised since the reset ended, until a CONTROL
