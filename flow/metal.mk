@@ -51,7 +51,7 @@ metal-synth: $(METAL_NETLIST)
 # the change on the spare base's routed database after its hold ECO, saved as the routed stage of
 # its own folder
 METAL_START := $(SPARE_DIR)/hold/detail_route.odb
-METAL_INPUTS := $(METAL_START) flow/metal_eco.tcl $(ROUTE_COMMON) constraints/func.sdc
+METAL_INPUTS := $(METAL_START) flow/metal_eco.tcl flow/metal_common.tcl $(ROUTE_COMMON) constraints/func.sdc
 $(METAL_DIR)/eco/metal.sum: $(METAL_INPUTS) FORCE
 	$(call content_sum,$@,$(METAL_INPUTS),$(TOOL_VERSIONS) $(THREADS))
 
