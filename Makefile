@@ -43,7 +43,7 @@ SPARE_DIR := $(BUILD)/spare
 METAL_DIR := $(BUILD)/metal
 METAL_SOURCES := $(METAL_DIR)/src
 METAL_DESIGN := $(METAL_SOURCES)/design.json
-METAL_PATCHES := $(LP_PATCHES) metal/rtl.patch metal/tb.patch
+METAL_PATCHES := $(LP_PATCHES) metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch
 # the stage folder and, for the grade, its period and settings, for every router session
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR)
 ifeq ($(LAYOUT),1.0)
@@ -122,11 +122,11 @@ DROPIN_REFERENCE := views/compact/$(TOP).lef
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
 RTL ?= $(call design_files,$(LP_DESIGN))
 else ifeq ($(LAYOUT),metal)
-# the spare base's stages, then the metal change in a folder of its own
+# the spare base's stages, then the metal change and the metal fix in folders of their own
 SYNTH_DIR := $(SPARE_DIR)/synth
 FLOW_DIR := $(SPARE_DIR)/flow
 LAYOUT_DIR := $(METAL_DIR)
-ROUTED_DIR := $(METAL_DIR)/eco
+ROUTED_DIR := $(METAL_DIR)/fix
 LAYOUT_DESIGN := $(METAL_DESIGN)
 VIEWS_DIR := views/metal
 SIGNOFF_NAME := $(TOP)_metal
@@ -326,6 +326,7 @@ bench-releases:
 	$(MAKE) --no-print-directory bench-run LAYOUT=1.0
 	$(MAKE) --no-print-directory bench-run LAYOUT=1125
 	$(MAKE) --no-print-directory bench-run LAYOUT=lp
+	$(MAKE) --no-print-directory bench-run LAYOUT=metal
 
 ci-flow: bench-sim place check-floorplan equivalence early
 

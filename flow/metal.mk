@@ -67,9 +67,29 @@ $(METAL_DIR)/eco/detail_route.odb: $(METAL_DIR)/eco/metal.sum
 $(METAL_DIR)/eco/final.gds: $(METAL_DIR)/eco/detail_route.odb flow/gds.py
 	$(call stream_gds,$(METAL_DIR)/eco)
 
+# The fix of the estimate path on the metal change's routed database, saved as the routed stage of
+# its own folder: the context queue takes the writer's estimate half, and the north port's last row
+# counts only while it moves.
+METAL_FIX_START := $(METAL_DIR)/eco/detail_route.odb
+METAL_FIX_INPUTS := $(METAL_FIX_START) flow/metal_fix.tcl flow/metal_common.tcl $(ROUTE_COMMON) constraints/func.sdc
+$(METAL_DIR)/fix/fix.sum: $(METAL_FIX_INPUTS) FORCE
+	$(call content_sum,$@,$(METAL_FIX_INPUTS),$(TOOL_VERSIONS) $(THREADS))
+
+$(METAL_DIR)/fix/detail_route.odb: $(METAL_DIR)/fix/fix.sum
+	@echo "stage metal fix"
+	@start=$$(date +%s); \
+	METAL_START=$(METAL_FIX_START) METAL_FOLDER=$(METAL_DIR)/fix FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
+	    $(ROUTER) flow/metal_fix.tcl > $(METAL_DIR)/fix/fix.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(METAL_DIR)/fix/fix.log | tail -20; rm -f $@; exit 1; }; \
+	echo "fix: $$(( $$(date +%s) - start )) s" | tee $(METAL_DIR)/fix/fix.time
+	@grep -E "^(metal|Route):" $(METAL_DIR)/fix/fix.log | grep -v "^metal: reroute" | grep -v "^metal: .* through "
+
+$(METAL_DIR)/fix/final.gds: $(METAL_DIR)/fix/detail_route.odb flow/gds.py
+	$(call stream_gds,$(METAL_DIR)/fix)
+
 ifeq ($(LAYOUT),metal)
-metal-eco: $(METAL_DIR)/eco/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
-	@cat $(METAL_DIR)/eco/detail_route.timing.txt
+metal-eco: $(METAL_DIR)/eco/final.gds $(METAL_DIR)/fix/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
+	@cat $(METAL_DIR)/fix/detail_route.timing.txt
 endif
 
 # the spare base through its hold ECO, then the change

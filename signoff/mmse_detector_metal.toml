@@ -1,12 +1,12 @@
-# mmse_detector sign-off, the metal revision of release 1.5
+# mmse_detector sign-off, the metal revision of release 1.5 with the metal fix of the estimate path
 
 include = ["signoff/mmse_detector_metal.limits.toml", "signoff/mmse_detector.shared.toml"]
 design = "build/metal/src/design.json"
 
 [files]
 synth = "build/metal/synth/mmse_detector.v"
-def = "build/metal/eco/final.def"
-gds = "build/metal/eco/final.gds"
+def = "build/metal/fix/final.def"
+gds = "build/metal/fix/final.gds"
 
 # the constraints of release 1.1 as they stand
 [[mode]]
@@ -17,7 +17,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# A change in metal and vias alone on the spare base's routed layout.
+# Two changes in metal and vias alone on the spare base's routed layout, the metal revision's and
+# the estimate-path fix.
 [frozen]
 start = "build/spare/hold/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
@@ -116,14 +117,14 @@ timescale = "1ns/1ps"
 # the part's sources without the RTL patch of release 1.1, which the core reset runs must catch
 [[fault]]
 name = "eco_rtl_reverted"
-build = "scripts/eco_sources.sh build/metal/src eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch"
 fails = "bench:run/test=core_reset,seed=1"
 needs = ["build/metal/src/design.json"]
 
 # the bench's check on the inverse sequencer's bank index, in the part's testbench
 [[fault]]
 name = "inverse_bank_past_end"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/inverse_bank_past_end.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/inverse_bank_past_end.patch"
 fails = "bench:run/test=workload"
 needs = ["build/metal/src/design.json"]
 
@@ -138,7 +139,7 @@ needs = ["build/metal/handoff/mmse_detector.v", "build/spare/flow/scan_chains.tx
 
 [[fault]]
 name = "powerup_tlast_reset"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/powerup_tlast_reset.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/powerup_tlast_reset.patch"
 command = "make powerup-only LAYOUT=metal"
 says = "layer_tlast is x"
 needs = ["build/metal/handoff/mmse_detector.v", "build/metal/src/design.json"]
@@ -159,50 +160,50 @@ needs = ["build/spare/flow/detail_place.def"]
 
 [[fault]]
 name = "moved_slice_register"
-build = "python3 tests/faults/move_slice_register.py --def build/metal/eco/detail_route.def"
+build = "python3 tests/faults/move_slice_register.py --def build/metal/fix/detail_route.def"
 command = "make check-slices-only LAYOUT=metal"
 says = "um from its site"
-needs = ["build/spare/flow/slices.def", "build/metal/eco/detail_route.def"]
+needs = ["build/spare/flow/slices.def", "build/metal/fix/detail_route.def"]
 
 [[fault]]
 name = "slvt_swap"
-build = "python3 tests/faults/swap_to_slvt.py --def build/metal/eco/detail_route.def"
+build = "python3 tests/faults/swap_to_slvt.py --def build/metal/fix/detail_route.def"
 command = "make check-vt-only LAYOUT=metal"
 says = "is over 35%"
-needs = ["build/metal/eco/detail_route.def"]
+needs = ["build/metal/fix/detail_route.def"]
 
 [[fault]]
 name = "stretched_outline"
-build = "python3 tests/faults/stretch_outline.py --def build/metal/eco/detail_route.def"
+build = "python3 tests/faults/stretch_outline.py --def build/metal/fix/detail_route.def"
 command = "make check-outline-only LAYOUT=metal"
 says = "is not 3:2"
-needs = ["build/spare/flow/floorplan.def", "build/metal/eco/detail_route.def"]
+needs = ["build/spare/flow/floorplan.def", "build/metal/fix/detail_route.def"]
 
 [[fault]]
 name = "bypassed_clock_gate"
-build = "python3 tests/faults/bypass_clock_gate.py --def build/metal/eco/detail_route.def"
+build = "python3 tests/faults/bypass_clock_gate.py --def build/metal/fix/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=metal"
 says = "is ungated and not listed"
-needs = ["build/metal/eco/detail_route.def"]
+needs = ["build/metal/fix/detail_route.def"]
 
 [[fault]]
 name = "ungated_memory_clock"
-build = "python3 tests/faults/ungate_memory_clock.py --def build/metal/eco/detail_route.def"
+build = "python3 tests/faults/ungate_memory_clock.py --def build/metal/fix/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=metal"
 says = "FAIL memory clock pin staging_ram0.macro/rclk"
-needs = ["build/metal/eco/detail_route.def"]
+needs = ["build/metal/fix/detail_route.def"]
 
 # the gate activity runs, each memory clock gate held to the accesses of its pin on the workload
 [[fault]]
 name = "memory_gate_open_rtl"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/memory_gate_open.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/memory_gate_open.patch"
 command = "make check-gate-activity-only LAYOUT=metal GATE_ACTIVITY_RUNS=rtl"
 says = "gram_ram.macro/wclk: an edge without an access"
 needs = ["build/metal/src/design.json"]
 
 [[fault]]
 name = "memory_gate_shut_rtl"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/memory_gate_shut.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/memory_gate_shut.patch"
 command = "make check-gate-activity-only LAYOUT=metal GATE_ACTIVITY_RUNS=rtl"
 says = "estimate_ram0.macro/clk: an access without an edge"
 needs = ["build/metal/src/design.json"]
@@ -223,7 +224,7 @@ needs = ["build/metal/handoff/mmse_detector.v", "build/metal/src/design.json"]
 
 [[fault]]
 name = "estimate_enable_held"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/estimate_enable_held.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/estimate_enable_held.patch"
 command = "make check-gate-activity-only LAYOUT=metal GATE_ACTIVITY_RUNS=rtl"
 says = "accesses, over the 4848 of the access table"
 needs = ["build/metal/src/design.json"]
@@ -231,21 +232,21 @@ needs = ["build/metal/src/design.json"]
 # the extra benches of the mutant survivors, each in the four-state simulator on a fault of its kind
 [[fault]]
 name = "lane_operand_set_in_reset"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/lane_operand_set_in_reset.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/lane_operand_set_in_reset.patch"
 command = "make check-extra-benches-only LAYOUT=metal EXTRA_BENCH_SELECT=idle_units_after_reset"
 says = "lane[0].cg_lane.icg opens"
 needs = ["build/metal/src/design.json"]
 
 [[fault]]
 name = "data_layers_unloaded"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/data_layers_unloaded.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/data_layers_unloaded.patch"
 command = "make check-extra-benches-only LAYOUT=metal EXTRA_BENCH_SELECT=rand+reset+0"
 says = "still running after"
 needs = ["build/metal/src/design.json"]
 
 [[fault]]
 name = "pairing_skips_fourth_context"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/pairing_skips_fourth_context.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/pairing_skips_fourth_context.patch"
 command = "make check-extra-benches-only LAYOUT=metal EXTRA_BENCH_SELECT=pairing_behind_drops"
 says = "pairing waited behind the dropped contexts"
 needs = ["build/metal/src/design.json"]
@@ -253,7 +254,7 @@ needs = ["build/metal/src/design.json"]
 # the part's sources without its own RTL patch, whose memory clocks rise in every cycle
 [[fault]]
 name = "lp_rtl_reverted"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch"
 command = "make check-gate-activity-only LAYOUT=metal GATE_ACTIVITY_RUNS=rtl"
 says = "16 of 16 memory clock pins fail"
 needs = ["build/metal/src/design.json"]
@@ -261,7 +262,7 @@ needs = ["build/metal/src/design.json"]
 # the inverse unit's busy held high, whose clock gate the idle run must find open in a quiet part
 [[fault]]
 name = "inverse_busy_held"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch tests/faults/inverse_busy_held.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/inverse_busy_held.patch"
 command = "make check-inverse-idle-only LAYOUT=metal"
 says = "gate enable 1 with the part quiet"
 needs = ["build/metal/src/design.json"]
@@ -278,45 +279,61 @@ built = "build/metal/handoff/mmse_detector_*.lib"
 # the part's starting utilization, held at 65%: the outline of 53% must fail
 [[fault]]
 name = "outline_at_53_percent"
-build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/eco/detail_route.def --die 201.474 134.190"
+build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/fix/detail_route.def --die 201.474 134.190"
 command = "make check-outline-only LAYOUT=metal"
 says = "is off 65%"
-needs = ["build/spare/flow/floorplan.def", "build/metal/eco/detail_route.def"]
+needs = ["build/spare/flow/floorplan.def", "build/metal/fix/detail_route.def"]
 
 # a die off 3:2 by 0.324 um, past the 0.290 um that the floorplan formula can give
 [[fault]]
 name = "outline_past_formula_limit"
-build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/eco/detail_route.def --die 182.736 121.500"
+build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/fix/detail_route.def --die 182.736 121.500"
 command = "make check-outline-only LAYOUT=metal"
 says = "die 182.736 x 121.500 um is not 3:2"
-needs = ["build/spare/flow/floorplan.def", "build/metal/eco/detail_route.def"]
+needs = ["build/spare/flow/floorplan.def", "build/metal/fix/detail_route.def"]
 
 # a NAND2 moved into the channel between power_ram0 and power_ram1 of the routed layout
 [[fault]]
 name = "logic_in_channel"
-build = "python3 tests/faults/logic_in_channel.py --def build/metal/eco/detail_route.def"
+build = "python3 tests/faults/logic_in_channel.py --def build/metal/fix/detail_route.def"
 command = "make check-channels-only LAYOUT=metal"
 says = "stands in the channel power_ram0-power_ram1"
-needs = ["build/metal/eco/detail_route.def"]
+needs = ["build/metal/fix/detail_route.def"]
 
 # the spare check on the metal revision: a cluster taken out of the layout
 [[fault]]
 name = "spare_cluster_removed"
-build = "python3 tests/faults/remove_spare_cluster.py --def build/metal/eco/detail_route.def --table flow/spares_compact.tsv --cluster spare_00"
+build = "python3 tests/faults/remove_spare_cluster.py --def build/metal/fix/detail_route.def --table flow/spares_compact.tsv --cluster spare_00"
 command = "make check-spares-only LAYOUT=metal"
 says = "cluster spare_00 at (109.242, 9.180) is missing"
-needs = ["build/metal/eco/detail_route.def"]
+needs = ["build/metal/fix/detail_route.def"]
 
 # the part's sources without the metal revision's RTL patch, whose ID the bench reads first
 [[fault]]
 name = "metal_rtl_reverted"
-build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/tb.patch"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch"
 fails = "bench:run/test=core_reset,seed=1"
 needs = ["build/metal/src/design.json"]
 
 # a buffer put where a run of fillers stands, which changes the base layers
 [[fault]]
 name = "buffer_in_fillers"
-build = "python3 tests/faults/buffer_in_fillers.py --def build/metal/eco/final.def"
+build = "python3 tests/faults/buffer_in_fillers.py --def build/metal/fix/final.def"
 fails = "frozen"
-needs = ["build/metal/eco/final.def"]
+needs = ["build/metal/fix/final.def"]
+
+# the estimate-path fix undone in part: the context queue takes the offered half at header_valid,
+# which the errors run's estimate half case must catch through the answer of the PRB behind it
+[[fault]]
+name = "half_from_offer"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/half_from_offer.patch"
+fails = "bench:run/test=errors"
+needs = ["build/metal/src/design.json"]
+
+# the estimate-path fix undone in part: the last row counts before it moves, which the gap run's
+# last row cases must catch as a stall of estimate_tready inside the packet
+[[fault]]
+name = "last_row_without_valid"
+build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rtl.patch metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch tests/faults/last_row_without_valid.patch"
+fails = "bench:run/test=gap"
+needs = ["build/metal/src/design.json"]

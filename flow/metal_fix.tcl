@@ -1,0 +1,120 @@
+# Metal fix on the routed metal revision: the estimate half and the north port's last row
+
+source flow/corners.tcl
+
+# The start is the metal revision's routed database, and the fix writes its own folder.
+set start $env(METAL_START)
+set stage_folder [file dirname $start]
+open_corners [file rootname [file tail $start]]
+set stage_folder $env(METAL_FOLDER)
+read_built_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set used {}
+set cut_ties {}
+set changed_nets {}
+
+source flow/metal_common.tcl
+
+# The input pin of a cell that sits on a net, or stop.
+proc pin_on {inst net} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+            lappend found [[$iterm getMTerm] getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "metal: [$inst getName] has [llength $found] inputs on [$net getName]"
+    }
+    return [lindex $found 0]
+}
+
+# The cell that drives a register's D pin.
+proc data_driver {register} {
+    set net [metal_pin_net $register D]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { fail "metal: [$register getName]/D has no driver" }
+    return [$driver getInst]
+}
+
+# the writer's half and the queue's offer, in both polarities
+set writer_half [metal_instance {u_writer.half_q$_DFFE_PP_}]
+set offer_register [metal_instance {u_sequencer.u_contexts.free_half_q$_SDFF_PP0_}]
+set half_inverted [metal_pin_net $writer_half QN]
+set offer_inverted [metal_pin_net $offer_register QN]
+set offer [metal_pin_net $writer_half D]
+set offer_inverter [[$offer getFirstOutput] getInst]
+if {[pin_on $offer_inverter $offer_inverted] ne "A"} { fail "metal: [$offer getName] is not the offer" }
+
+# the queue's registers that take the offer at a header
+set context_halves {}
+foreach slot {0 1 2 3} {
+    set register [metal_instance "u_sequencer.u_contexts.estimate_half_q\[$slot\]\$_DFFE_PP_"]
+    if {[metal_pin_net $register D] ne $offer} { fail "metal: [$register getName]/D is not on the offer" }
+    lappend context_halves $register
+}
+set busy_set1 [data_driver [metal_instance {u_sequencer.u_contexts.half_busy_q[1]$_SDFFE_PP0P_}]]
+set busy_set0 [data_driver [metal_instance {u_sequencer.u_contexts.half_busy_q[0]$_SDFFE_PP0P_}]]
+set busy_pin1 [pin_on $busy_set1 $offer]
+set busy_pin0 [pin_on $busy_set0 $offer_inverted]
+
+# the north port's ready, the valid pin after its input buffer, and the term of a possible header
+set ready_register [metal_instance {u_writer.u_skid.ready_q$_SDFF_PP0_}]
+set ready_inverted [metal_pin_net $ready_register QN]
+set port_valid [$block findNet estimate_tvalid]
+if {$port_valid eq "NULL" || [llength [$port_valid getITerms]] != 1} {
+    fail "metal: estimate_tvalid does not reach its input buffer alone"
+}
+set valid_buffer [[lindex [$port_valid getITerms] 0] getInst]
+set valid [metal_pin_net $valid_buffer Y]
+set ready [metal_net net294 INVx*]
+if {[pin_on [[$ready getFirstOutput] getInst] $ready_inverted] ne "A"} { fail "metal: net294 is not the ready" }
+set last_row_term [metal_instance _052707_]
+if {![string match OR5x* [[$last_row_term getMaster] getName]]} { fail "metal: _052707_ is not the OR5 of the term" }
+set last_row_pin [pin_on $last_row_term $ready_inverted]
+
+global_route -start_incremental
+
+# Take each context's half from the writer, which stored it when it accepted the header. The
+# queue's offer may have changed in the cycle between.
+set half [use_spare inv0 $busy_set1 [list A $half_inverted]]
+foreach register $context_halves { move_pin $register D $half }
+move_pin $busy_set1 $busy_pin1 $half
+move_pin $busy_set0 $busy_pin0 $half_inverted
+
+# Count the last row as moving only while the pins show a beat, so that an idle cycle before it
+# leaves estimate_tready at 1.
+set moving [use_spare nand0 $last_row_term [list A $ready B $valid]]
+move_pin $last_row_term $last_row_pin $moving
+
+# route the changed nets only: their old wires go, every other wire stays
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "metal: reroute [$net getName]"
+}
+puts "metal: [llength $used] spare cells used: [join $used {, }]"
+puts "metal: [llength $cut_ties] tie connections cut"
+foreach cut $cut_ties { puts "metal: cut $cut" }
+set markers [route_changed_nets]
+
+# database, DEF, netlist and parasitics of the fix, as the routed stage of its folder
+save_stage detail_route
+write_verilog $stage_folder/detail_route.v
+
+# timing on the fix's own parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_folder/detail_route.spef
+report_corners detail_route
+foreach net [list $half $half_inverted $moving $valid] {
+    foreach corner {slow fast} check {max min} {
+        with_output_to_variable path { report_checks -path_delay $check -scenes $corner -through [get_nets [$net getName]] }
+        puts "metal: $corner $check through [$net getName]\n$path"
+    }
+}
+set out [open $stage_folder/detail_route.timing.txt a]
+puts $out "router: $markers rule violations"
+close $out
