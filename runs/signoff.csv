@@ -85,11 +85,11 @@ mmse_detector_metal,exceptions,16
 mmse_detector_metal,hold_slack_ns,0.008546
 mmse_detector_metal,max_delays_ns,0.941
 mmse_detector_metal,period_ns,0.941
-mmse_detector_metal,power_mw,32.7491
-mmse_detector_metal,setup_slack_ns,0.023663
-mmse_detector_metal,synth_cells,48124
+mmse_detector_metal,power_mw,32.7492
+mmse_detector_metal,setup_slack_ns,0.010942
+mmse_detector_metal,synth_cells,48214
 mmse_detector_metal,timed_endpoints,56229
-mmse_detector_metal,wire_length_um,369040
+mmse_detector_metal,wire_length_um,369113
 mmse_detector_spare,bench_prb_cycles,10022
 mmse_detector_spare,bench_prb_cycles_mixed,10022
 mmse_detector_spare,cell_area_um2,9316.39
