@@ -1497,6 +1497,14 @@ trees, so a change on a core path takes a path with at least that much
 more slack, while the fabric_clk paths of the register unit, where the
 planned change lies, have more than 600 ps.
 
+The estimate-path fix of the metal revision is such a change on core
+paths. It takes the inverter of spare_31, about 3 µm from the context
+queue's half logic, and the NAND2 of spare_27, about 8 µm from the
+writer's last-row term. Its new path runs from the ``estimate_tvalid``
+input buffer through that NAND2 and the writer's ready logic to the
+writer's clock gate, whose clock arrives about 130 ps before the budgets'
+reference pin, and it has 10.9 ps of setup slack at SS (run r44).
+
 Ties and checks
 ^^^^^^^^^^^^^^^
 

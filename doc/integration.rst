@@ -880,9 +880,15 @@ revision). The spare base is release 1.4's compact version with clusters
 of spare cells in its base layers, laid out afresh in the same outline. The
 metal revision is made from the spare base by a change of metal and vias
 alone, and adds STATUS.core_ready and the ID 0x4D4D0002 (interface
-document, The metal revision). Both have release 1.4's netlist function
-apart from that change, and its ports, port budgets, period, modes and
-cycles a PRB.
+document, The metal revision). A second change of metal and vias alone,
+the estimate-path fix, mends two faults of the north port that the spare
+base and every earlier release carry: a PRB that can be answered from
+another PRB's estimates with no STATUS bit set, and a one-cycle fall of
+estimate_tready before a packet's last row (interface document, The metal
+revision). The spare base and the earlier releases keep both faults, so
+use the metal revision where they matter. Both parts have release 1.4's
+netlist function apart from those changes, and its ports, port budgets,
+period, modes and cycles a PRB.
 
 The spare base keeps release 1.4's abstract, supply straps and pin order
 exactly: ``make check-dropin LAYOUT=spare`` compares its abstract and M9
@@ -934,6 +940,10 @@ drop-in for release 1.4 and you can keep balancing to release 1.4's table.
 
 The metal revision has the spare base's abstract, straps, clock trees and
 scan chains, because no cell moves. Its views are in ``views/metal``, and
-those of the spare base in ``views/spare``. The block places no decap
-cells, so the SoC's grid must supply what decoupling it needs, as for
-every earlier release.
+those of the spare base in ``views/spare``. With the estimate-path fix,
+``estimate_tvalid`` also reaches ``estimate_tready``'s flip-flop and the
+estimate writer's clock gate through a few gates, so its setup in the
+metal revision's Liberty views is about 278 ps at SS, where the spare
+base's is below 0. The north budget of 375 ps still holds, with 10.9 ps to
+spare at SS (run r44). The block places no decap cells, so the SoC's grid
+must supply what decoupling it needs, as for every earlier release.

@@ -29,7 +29,10 @@ estimate_tready is 0:
 * while the block pads a short packet with zeros;
 * during a core reset.
 
-Within a packet, rows are taken at one beat a cycle. A valid packet
+Within a packet, rows are taken at one beat a cycle, apart from the
+ranker's read. After a header taken right after a valid packet,
+estimate_tready is 0 for about 70 cycles before the packet's first rows
+while the ranker reads the earlier packet's totals. A valid packet
 occupies one estimate half from its header until the end of its filter
 phase. An invalid header (layer count outside 2 to 8) frees its half at
 once, but keeps a context until its zeros have been sent.
@@ -111,7 +114,8 @@ wrong order would show as a wrong answer in the run named.
        reads of PRB p
      - never on one half: a half belongs to one PRB from its header to
        the end of its filter phase, and a header waits for a free half
-     - workload
+       (in the metal revision; see The metal revision)
+     - workload, estimate_half
    * - estimate memories
      - a row write and a read of one half in one cycle
      - never, because of the rule above, so the wrapper's rule that the
@@ -425,3 +429,18 @@ random phases of both clocks.
        low, so a clear that ends after the release is applied even while
        core_ready still reads 0
      - core_ready
+
+The metal revision keeps two rules of the Streams and Shared resources
+sections that the spare base and every earlier release break, because it
+carries the estimate-path fix (specification, The spare base and the metal
+revision). In those parts, a valid header accepted in the cycle after a
+filter phase releases estimate half 0 while half 1 is free has its rows
+written to half 1 while its Gram and filter phases read half 0. That PRB
+is answered from the other PRB's estimates with no STATUS bit set, and the
+next valid header overwrites its rows. An invalid header ahead of it can
+bring this about. In those parts, too, where a packet's header took the
+last free context or estimate half, an idle cycle just before the packet's
+last row makes estimate_tready fall for one cycle while the last row is
+offered, so one cycle is lost and no beat. The runs are
+``+test=estimate_half`` and ``+test=last_row`` with the fix's test patch
+(``fix/tb.patch``).

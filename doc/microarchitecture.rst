@@ -116,8 +116,14 @@ writer therefore follows the framing at the pins, one beat behind them,
 and counts the contexts and halves in use from each header taken there to
 the release pulses. It lowers tready whenever the next beat can be a
 header between packets and four contexts or both halves are in use. The
-last row of a packet counts as a possible header, since the beat at the
-pins is seen one cycle late.
+last row of a packet counts as a possible header in the cycle in which it
+moves at the pins, since the beat at the pins is seen one cycle late.
+
+The writer stores the half offered when it accepts a header and passes it
+to the context queue with header_valid (``header_half``), and the queue
+records that half for the PRB. Both rules are those of the metal revision's
+estimate-path fix, which the spare base and the earlier releases lack
+(specification, The spare base and the metal revision).
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +143,9 @@ pins is seen one cycle late.
    * - header_valid
      - out
      - pulse: a header was accepted
+   * - header_half
+     - out
+     - with header_valid, the half that the header took
    * - header_n[3:0], header_n_valid, header_bundle, header_prb[7:0],
        header_sigma2[31:0], header_beams[2:0], header_floor[30:0]
      - out

@@ -1151,6 +1151,19 @@ both resets that the interface document gives (Core reset alone). The RTL
 change is ``metal/rtl.patch``, applied after ``eco/rtl.patch`` and
 ``lp/rtl.patch``, and the testbench change is ``metal/tb.patch``.
 
+The metal revision also carries the estimate-path fix, a second change in
+metal and vias alone on its routed layout that connects two more spare
+cells. The estimate writer passes the estimate half that it stored when it
+accepted a header to the context queue with that header, and the queue
+records it as the PRB's half, so the PRB's Gram and filter phases read the
+half that its rows were written to. The writer counts a packet's last row
+as a possible end of the packet only in the cycle in which the row moves
+at the pins, so an idle cycle before the last row leaves estimate_tready
+at 1. The RTL change is ``fix/rtl.patch`` and the testbench change
+``fix/tb.patch``, applied after the metal revision's patches. The spare
+base and the earlier releases lack the fix (integration notes, The spare
+base and the metal revision).
+
 The block places no decap cells. The kit's decap cells have no timing or
 power view, so neither their capacitance nor their leakage can be figured,
 and the tools take them for fillers: the hold ECO stage's filler removal
@@ -1182,7 +1195,7 @@ release 1.4's with that die bound.
      - at most 10,400
    * - Spare cells
      - about 1% of the standard-cell area, in clusters on a grid
-     - the spare base's, those that the change uses connected
+     - the spare base's, those that the two changes use connected
    * - Mean insertion delay
      - within 5 ps of release 1.4's at SS, TT and FF for a drop-in,
        otherwise a clock table of its own
