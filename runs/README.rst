@@ -455,3 +455,25 @@ placement, without taps and memories.
      - 0
      - 55,395
      - 9,316
+   * - `r44 <r44_metal_fix_signoff_recorded.rst>`_
+     - d58d9b0
+     - recorded whole run of the metal revision with the estimate-path fix,
+       SIGNOFF PASS
+     - +10.9 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,395
+     - 9,316
+   * - `r45 <r45_metal_fix_fresh_clone.rst>`_
+     - d58d9b0, 5c48e84
+     - make signoff-metal from a fresh clone and the release run of the
+       metal revision with the fix, SIGNOFF PASS
+     - +10.9 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,395
+     - 9,316
