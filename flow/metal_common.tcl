@@ -1,5 +1,20 @@
 # Spare-cell edits of the metal changes
 
+source flow/corners.tcl
+
+# The start is the routed database before the change, which writes its own folder.
+set start $env(METAL_START)
+set stage_folder [file dirname $start]
+open_corners [file rootname [file tail $start]]
+set stage_folder $env(METAL_FOLDER)
+read_built_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set used {}
+set cut_ties {}
+set changed_nets {}
+
 # An instance by name, or stop.
 proc metal_instance {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -75,17 +90,6 @@ proc use_spare {kind near inputs} {
     return $output
 }
 
-# Move a register's D pin from its old data net to a new one.
-proc redirect_data {register net} {
-    global changed_nets
-    set data [$register findITerm D]
-    set old [$data getNet]
-    $data disconnect
-    $data connect $net
-    lappend changed_nets $old $net
-    puts "metal: [$register getName]/D moves from [$old getName] to [$net getName]"
-}
-
 # Move one input pin of a cell from its net to another.
 proc move_pin {inst pin net} {
     global changed_nets
@@ -96,4 +100,29 @@ proc move_pin {inst pin net} {
     $iterm connect $net
     lappend changed_nets $old $net
     puts "metal: [$inst getName]/$pin moves from [$old getName] to [$net getName]"
+}
+
+# Route the changed nets only, so that their old wires go and every other wire stays, and save the
+# change as the routed stage of its folder with its netlist, parasitics and timing.
+proc route_and_save_change {} {
+    global changed_nets used cut_ties stage_folder platform
+    set changed_nets [lsort -unique $changed_nets]
+    foreach net $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "metal: reroute [$net getName]"
+    }
+    puts "metal: [llength $used] spare cells used: [join $used {, }]"
+    puts "metal: [llength $cut_ties] tie connections cut"
+    foreach cut $cut_ties { puts "metal: cut $cut" }
+    set markers [route_changed_nets]
+
+    save_stage detail_route
+    write_verilog $stage_folder/detail_route.v
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage_folder/detail_route.spef
+    report_corners detail_route
+    set out [open $stage_folder/detail_route.timing.txt a]
+    puts $out "router: $markers rule violations"
+    close $out
 }

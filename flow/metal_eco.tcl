@@ -1,20 +1,5 @@
 # Metal revision on the routed spare base: STATUS.core_ready and ID 0x4D4D0002
 
-source flow/corners.tcl
-
-# The start is the spare base's routed database, and the change writes its own folder.
-set start $env(METAL_START)
-set stage_folder [file dirname $start]
-open_corners [file rootname [file tail $start]]
-set stage_folder $env(METAL_FOLDER)
-read_built_constraints
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-set block [ord::get_db_block]
-set used {}
-set cut_ties {}
-set changed_nets {}
-
 source flow/metal_common.tcl
 
 # registers and nets of the change, each checked against the cell that drives it
@@ -35,35 +20,18 @@ global_route -start_incremental
 
 # STATUS bit 9: core_ready on a STATUS read
 set status9 [use_spare andor0 $hrdata9 [list A1 $status_read A2 $core_ready B $data9]]
-redirect_data $hrdata9 $status9
+move_pin $hrdata9 D $status9
 
 # ID bits 1 and 0: bit 1 reads 1 and bit 0 reads 0 on an ID read
 set identity1 [use_spare andor0 $hrdata1 [list A1 $identity_read A2 $identity_read B $data1]]
 set not_identity [use_spare inv0 $hrdata0 [list A $identity_read]]
 set identity0 [use_spare orand0 $hrdata0 [list A1 $not_identity A2 $not_identity B $data0]]
-redirect_data $hrdata1 $identity1
-redirect_data $hrdata0 $identity0
+move_pin $hrdata1 D $identity1
+move_pin $hrdata0 D $identity0
 
-# route the changed nets only: their old wires go, every other wire stays
-set changed_nets [lsort -unique $changed_nets]
-foreach net $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "metal: reroute [$net getName]"
-}
-puts "metal: [llength $used] spare cells used: [join $used {, }]"
-puts "metal: [llength $cut_ties] tie connections cut"
-foreach cut $cut_ties { puts "metal: cut $cut" }
-set markers [route_changed_nets]
+route_and_save_change
 
-# database, DEF, netlist and parasitics of the revision, as the routed stage of its folder
-save_stage detail_route
-write_verilog $stage_folder/detail_route.v
-
-# timing on the revision's own parasitics
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_folder/detail_route.spef
-report_corners detail_route
+# the changed paths on the revision's own parasitics
 foreach net [list $status9 $identity1 $identity0] {
     set data [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
     foreach corner {slow fast} check {max min} {
@@ -71,6 +39,3 @@ foreach net [list $status9 $identity1 $identity0] {
         puts "metal: $corner $check [$net getName]\n$path"
     }
 }
-set out [open $stage_folder/detail_route.timing.txt a]
-puts $out "router: $markers rule violations"
-close $out

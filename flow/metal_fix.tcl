@@ -1,20 +1,5 @@
 # Metal fix on the routed metal revision: the estimate half and the north port's last row
 
-source flow/corners.tcl
-
-# The start is the metal revision's routed database, and the fix writes its own folder.
-set start $env(METAL_START)
-set stage_folder [file dirname $start]
-open_corners [file rootname [file tail $start]]
-set stage_folder $env(METAL_FOLDER)
-read_built_constraints
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-set block [ord::get_db_block]
-set used {}
-set cut_ties {}
-set changed_nets {}
-
 source flow/metal_common.tcl
 
 # The input pin of a cell that sits on a net, or stop.
@@ -89,32 +74,12 @@ move_pin $busy_set0 $busy_pin0 $half_inverted
 set moving [use_spare nand0 $last_row_term [list A $ready B $valid]]
 move_pin $last_row_term $last_row_pin $moving
 
-# route the changed nets only: their old wires go, every other wire stays
-set changed_nets [lsort -unique $changed_nets]
-foreach net $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "metal: reroute [$net getName]"
-}
-puts "metal: [llength $used] spare cells used: [join $used {, }]"
-puts "metal: [llength $cut_ties] tie connections cut"
-foreach cut $cut_ties { puts "metal: cut $cut" }
-set markers [route_changed_nets]
+route_and_save_change
 
-# database, DEF, netlist and parasitics of the fix, as the routed stage of its folder
-save_stage detail_route
-write_verilog $stage_folder/detail_route.v
-
-# timing on the fix's own parasitics
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_folder/detail_route.spef
-report_corners detail_route
+# the changed paths on the fix's own parasitics
 foreach net [list $half $half_inverted $moving $valid] {
     foreach corner {slow fast} check {max min} {
         with_output_to_variable path { report_checks -path_delay $check -scenes $corner -through [get_nets [$net getName]] }
         puts "metal: $corner $check through [$net getName]\n$path"
     }
 }
-set out [open $stage_folder/detail_route.timing.txt a]
-puts $out "router: $markers rule violations"
-close $out
