@@ -17,17 +17,21 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 # or with LAYOUT=lp the low-power version of release 1.3, the same sources with each memory clock
 # pin gated, built afresh at 941 ps, or with LAYOUT=compact the compact version of release 1.4, the
 # low-power version's sources laid out afresh in a smaller outline, or with LAYOUT=spare the spare
-# base of release 1.5, the compact version laid out afresh with spare-cell clusters.
+# base of release 1.5, the compact version laid out afresh with spare-cell clusters. Each of these
+# but release 1.0 ends in the estimate-path ECO, whose RTL patch its sources carry last.
 LAYOUT ?= 1.1
+FIX_PATCHES := fix/rtl.patch fix/tb.patch
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SOURCES)/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
 GRADE_DIR := $(BUILD)/1125
 GRADE_SOURCES := $(GRADE_DIR)/src
 GRADE_DESIGN := $(GRADE_SOURCES)/design.json
+# the grade's sources with the estimate-path patches, which its bench and sign-off read
+GRADE_FIX_SOURCES := $(GRADE_DIR)/fix-src
+GRADE_FIX_DESIGN := $(GRADE_FIX_SOURCES)/design.json
 # the grade's core_clk period in ps, which its synthesis, layout and design description take, and
 # its bound on the core reset and the crossings in shift mode, one shift period
 GRADE_PERIOD := 888
@@ -38,12 +42,17 @@ LP_SOURCES := $(LP_DIR)/src
 LP_DESIGN := $(LP_SOURCES)/design.json
 LP_PERIOD := 941
 LP_PATCHES := $(ECO_PATCHES) lp/rtl.patch
+# the low-power sources with the estimate-path patches, which the bench and sign-off of the
+# low-power version, the compact version and the spare base read
+LP_FIX_SOURCES := $(LP_DIR)/fix-src
+LP_FIX_DESIGN := $(LP_FIX_SOURCES)/design.json
+LP_FIX_PATCHES := $(LP_PATCHES) $(FIX_PATCHES)
 COMPACT_DIR := $(BUILD)/compact
 SPARE_DIR := $(BUILD)/spare
 METAL_DIR := $(BUILD)/metal
 METAL_SOURCES := $(METAL_DIR)/src
 METAL_DESIGN := $(METAL_SOURCES)/design.json
-METAL_PATCHES := $(LP_PATCHES) metal/rtl.patch metal/tb.patch fix/rtl.patch fix/tb.patch
+METAL_PATCHES := $(LP_PATCHES) metal/rtl.patch metal/tb.patch $(FIX_PATCHES)
 # the stage folder and, for the grade, its period and settings, for every router session
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR)
 ifeq ($(LAYOUT),1.0)
@@ -54,16 +63,22 @@ VIEWS_DIR := views
 SIGNOFF_NAME := $(TOP)
 else ifeq ($(LAYOUT),1.1)
 LAYOUT_DIR := $(ECO_DIR)
-ROUTED_DIR := $(ECO_FLOW_DIR)
+# the estimate-path ECO on the routed layout of the ECO of release 1.1
+FIX_START_DIR := $(ECO_FLOW_DIR)
+ROUTED_DIR := $(ECO_DIR)/fix
 LAYOUT_DESIGN := $(ECO_DESIGN)
+REFERENCE_DIR := $(ECO_DIR)/synth
 VIEWS_DIR := views/1.1
 SIGNOFF_NAME := $(TOP)_eco
 else ifeq ($(LAYOUT),1125)
 SYNTH_DIR := $(GRADE_DIR)/synth
 FLOW_DIR := $(GRADE_DIR)/flow
 LAYOUT_DIR := $(GRADE_DIR)
-ROUTED_DIR := $(FLOW_DIR)
-LAYOUT_DESIGN := $(GRADE_DESIGN)
+# the estimate-path ECO on the grade's routed layout
+FIX_START_DIR := $(FLOW_DIR)
+ROUTED_DIR := $(GRADE_DIR)/fix
+LAYOUT_DESIGN := $(GRADE_FIX_DESIGN)
+REFERENCE_DIR := $(GRADE_DIR)/fix-synth
 VIEWS_DIR := views/1125
 SIGNOFF_NAME := $(TOP)_1125
 GRADE_SETTINGS := flow/grade_1125.tcl
@@ -74,9 +89,12 @@ else ifeq ($(LAYOUT),lp)
 SYNTH_DIR := $(LP_DIR)/synth
 FLOW_DIR := $(LP_DIR)/flow
 LAYOUT_DIR := $(LP_DIR)
-# the routed layout after the hold ECO stage
-ROUTED_DIR := $(LP_DIR)/hold
-LAYOUT_DESIGN := $(LP_DESIGN)
+# the routed layout after the hold ECO stage and the estimate-path ECO
+HOLD_DIR := $(LP_DIR)/hold
+FIX_START_DIR := $(HOLD_DIR)
+ROUTED_DIR := $(LP_DIR)/fix
+LAYOUT_DESIGN := $(LP_FIX_DESIGN)
+REFERENCE_DIR := $(LP_DIR)/fix-synth
 VIEWS_DIR := views/lp
 SIGNOFF_NAME := $(TOP)_lp
 GRADE_SETTINGS := flow/lp.tcl
@@ -88,10 +106,13 @@ else ifeq ($(LAYOUT),compact)
 SYNTH_DIR := $(COMPACT_DIR)/synth
 FLOW_DIR := $(COMPACT_DIR)/flow
 LAYOUT_DIR := $(COMPACT_DIR)
-# the routed layout after the hold ECO stage
-ROUTED_DIR := $(COMPACT_DIR)/hold
-# the low-power version's sources
-LAYOUT_DESIGN := $(LP_DESIGN)
+# the routed layout after the hold ECO stage and the estimate-path ECO
+HOLD_DIR := $(COMPACT_DIR)/hold
+FIX_START_DIR := $(HOLD_DIR)
+ROUTED_DIR := $(COMPACT_DIR)/fix
+# the low-power version's sources, and their synthesis as the low-power version's reference
+LAYOUT_DESIGN := $(LP_FIX_DESIGN)
+REFERENCE_DIR := $(LP_DIR)/fix-synth
 VIEWS_DIR := views/compact
 SIGNOFF_NAME := $(TOP)_compact
 # the part's settings, read after those of the low-power version
@@ -107,8 +128,11 @@ else ifeq ($(LAYOUT),spare)
 SYNTH_DIR := $(SPARE_DIR)/synth
 FLOW_DIR := $(SPARE_DIR)/flow
 LAYOUT_DIR := $(SPARE_DIR)
-ROUTED_DIR := $(SPARE_DIR)/hold
-LAYOUT_DESIGN := $(LP_DESIGN)
+HOLD_DIR := $(SPARE_DIR)/hold
+FIX_START_DIR := $(HOLD_DIR)
+ROUTED_DIR := $(SPARE_DIR)/fix
+LAYOUT_DESIGN := $(LP_FIX_DESIGN)
+REFERENCE_DIR := $(LP_DIR)/fix-synth
 VIEWS_DIR := views/spare
 SIGNOFF_NAME := $(TOP)_spare
 # the part's settings, read after those of the compact version
@@ -122,12 +146,13 @@ DROPIN_REFERENCE := views/compact/$(TOP).lef
 FLOW_ENV = FLOW_FOLDER=$(FLOW_DIR) FLOW_GRADE=$(GRADE_SETTINGS)
 RTL ?= $(call design_files,$(LP_DESIGN))
 else ifeq ($(LAYOUT),metal)
-# the spare base's stages, then the metal change and the metal fix in folders of their own
+# the spare base's stages, then the metal change in a folder of its own
 SYNTH_DIR := $(SPARE_DIR)/synth
 FLOW_DIR := $(SPARE_DIR)/flow
 LAYOUT_DIR := $(METAL_DIR)
-ROUTED_DIR := $(METAL_DIR)/fix
+ROUTED_DIR := $(METAL_DIR)/eco
 LAYOUT_DESIGN := $(METAL_DESIGN)
+REFERENCE_DIR := $(METAL_DIR)/synth
 VIEWS_DIR := views/metal
 SIGNOFF_NAME := $(TOP)_metal
 GRADE_SETTINGS := flow/spare.tcl
@@ -169,16 +194,19 @@ all: place
 # A step runs again when the content of its inputs changes, whatever their dates or paths: each sum
 # file is rewritten only when the sum differs, and the step's result depends on the sum file alone.
 # The sums leave out the files' names, so that a build folder elsewhere finds its steps up to date.
+# Each make writes the new sum under a name of its own, so that two makes that read the same sum at
+# once neither see a half-written file nor take each other's.
 define content_sum
 	@mkdir -p $(dir $(1))
-	@{ for file in $(2); do sha256sum < $$file || exit 1; done; echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+	@new=$(1).new.$$$$; \
+	{ for file in $(2); do sha256sum < $$file || exit 1; done; echo '$(3)'; } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 
 # synthesis
 SYNTH_INPUTS := $(RTL) tools/synthesis.tcl constraints/func.sdc
 $(SYNTH_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
-	@test -n "$(RTL)" || { echo "no RTL: $(if $(GRADE_SETTINGS),$(LAYOUT_DESIGN),$(DESIGN)) is missing or names no files"; exit 1; }
+	@test -n "$(RTL)" || { echo "no RTL: the design description that synthesis reads is missing or names no files"; exit 1; }
 	$(call content_sum,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTHESIS_EFFORT) $(PARAMETERS) $(TOP)$(SUM_GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -357,7 +385,7 @@ SIGNOFF_PROJECT_CHECKS += check-dropin
 endif
 
 signoff: route $(if $(filter 1.1,$(LAYOUT)),eco) $(if $(filter lp compact spare,$(LAYOUT)),lp-hold) \
-    $(if $(filter metal,$(LAYOUT)),metal-eco) handoff
+    $(if $(filter 1.1 1125 lp compact spare,$(LAYOUT)),part-fix) $(if $(filter metal,$(LAYOUT)),metal-eco) handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
 	    || failed="$$failed sign-off"; \
@@ -394,5 +422,6 @@ include flow/grade.mk
 include flow/lp.mk
 include flow/compact.mk
 include flow/spare.mk
+include flow/fix.mk
 include flow/metal.mk
 include tools/mutant_equivalence.mk

@@ -3,15 +3,15 @@
 
 .PHONY: compact signoff-compact handoff-compact
 
-# the part's layout, through the hold ECO stage and the GDS
-compact: lp-sources
-	$(MAKE) --no-print-directory route lp-hold LAYOUT=compact
+# the part's layout, through the hold ECO stage, the estimate-path ECO and the GDS
+compact: lp-sources lp-fix-sources
+	$(MAKE) --no-print-directory route lp-hold part-fix LAYOUT=compact
 
 # sign-off of the part: the layout of release 1.3 that its frozen table starts from, then the part's
 # layout, views, sign-off run and project checks
-signoff-compact: lp-sources
+signoff-compact: lp-sources lp-fix-sources
 	$(MAKE) --no-print-directory lp
 	$(MAKE) --no-print-directory signoff LAYOUT=compact
 
-handoff-compact: lp-sources
+handoff-compact: lp-sources lp-fix-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=compact

@@ -1,29 +1,17 @@
-# ECO of release 1.1 on the routed layout of release 1.0
+# ECO of release 1.1 on the routed layout of release 1.0, and the estimate-path ECO after it
 
-.PHONY: eco eco-sources eco-synth
+.PHONY: eco eco-sources
 
-# the RTL and testbench of release 1.0 with the ECO's patches
-ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv)) $(DESIGN) $(ECO_PATCHES) scripts/eco_sources.sh
+# the RTL and testbench of release 1.0 with the ECO's patches and the estimate-path patches
+ECO_SOURCE_PATCHES := $(ECO_PATCHES) $(FIX_PATCHES)
+ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv)) $(DESIGN) $(ECO_SOURCE_PATCHES) scripts/eco_sources.sh
 $(ECO_DIR)/sources.sum: $(ECO_SOURCE_INPUTS) FORCE
 	$(call content_sum,$@,$(ECO_SOURCE_INPUTS),)
 
 $(ECO_DESIGN): $(ECO_DIR)/sources.sum
-	@scripts/eco_sources.sh $(ECO_SOURCES) $(ECO_PATCHES)
+	@scripts/eco_sources.sh $(ECO_SOURCES) $(ECO_SOURCE_PATCHES)
 
 eco-sources: $(ECO_DESIGN)
-
-# the synthesized netlist of release 1.0 with the same change, the reference of the equivalence check
-ECO_SYNTH_INPUTS := $(NETLIST) flow/eco_netlist.tcl flow/eco_edits.tcl $(FLOW_COMMON)
-$(ECO_DIR)/synth/synth.sum: $(ECO_SYNTH_INPUTS) FORCE
-	$(call content_sum,$@,$(ECO_SYNTH_INPUTS),$(TOOL_VERSIONS))
-
-$(ECO_SYNTH): $(ECO_DIR)/synth/synth.sum
-	@echo "eco netlist"
-	@ECO_SYNTH_START=$(NETLIST) ECO_SYNTH_NETLIST=$@ $(ROUTER) flow/eco_netlist.tcl > $(ECO_DIR)/synth/eco_netlist.log 2>&1 \
-	    || { grep -E "ERROR|Error" $(ECO_DIR)/synth/eco_netlist.log | tail -20; rm -f $@; exit 1; }
-	@grep "^ECO:" $(ECO_DIR)/synth/eco_netlist.log
-
-eco-synth: $(ECO_SYNTH)
 
 # the ECO stage on the routed database, saved as the routed stage of its own folder
 ECO_INPUTS := $(FLOW_DIR)/detail_route.odb flow/eco.tcl flow/eco_edits.tcl $(ROUTE_COMMON) constraints/func.sdc
@@ -42,5 +30,6 @@ $(ECO_FLOW_DIR)/detail_route.odb: $(ECO_FLOW_DIR)/eco.sum
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/detail_route.odb flow/gds.py
 	$(call stream_gds,$(ECO_FLOW_DIR))
 
-eco: $(ECO_FLOW_DIR)/final.gds $(ECO_SYNTH) $(ECO_DESIGN)
+# the ECO and, with LAYOUT=1.1, the estimate-path ECO on it and the reference synthesis
+eco: $(ECO_FLOW_DIR)/final.gds $(ECO_DESIGN) $(if $(filter 1.1,$(LAYOUT)),part-fix)
 	@cat $(ECO_FLOW_DIR)/detail_route.timing.txt

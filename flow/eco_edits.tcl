@@ -1,4 +1,4 @@
-# Netlist change of the clear ECO
+# Netlist changes of the ECOs on routed layouts, and the placing of a new cell
 
 # An instance by name, or stop.
 proc eco_instance {name} {
@@ -80,4 +80,89 @@ proc eco_clear_after_core_reset {} {
     set nets [list $pending_data $core_running [eco_pin_net $fabric_gate Y] \
                   $captured_data $valid [eco_pin_net $core_gate Y]]
     return [list [list $fabric_gate $core_gate] $nets]
+}
+
+# the filler cells, which a new cell may stand in place of
+set fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Place a new cell in the run of abutting fillers nearest to a point, in place of
+# those fillers, so that no placed cell moves. Return the removed fillers' names.
+proc place_in_filler {inst x y} {
+    global fillers
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set reach [ord::microns_to_dbu 15.0]
+
+    # fillers near the point, by row
+    set rows {}
+    foreach filler [$block getInsts] {
+        set name [[$filler getMaster] getName]
+        if {![string match FILLER* $name]} continue
+        set box [$filler getBBox]
+        if {abs([$box xMin] - $x) > $reach || abs([$box yMin] - $y) > $reach} continue
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $filler]
+    }
+
+    # the nearest run that is wide enough
+    set best {}
+    set best_distance {}
+    dict for {row_y cells} $rows {
+        set run {}
+        set run_end {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell x_min x_max filler
+            if {$run ne {} && $x_min != $run_end} { set run {} }
+            lappend run $filler
+            set run_end $x_max
+            while {[llength $run] > 1 && $run_end - [[[lindex $run 1] getBBox] xMin] >= $width} {
+                set run [lrange $run 1 end]
+            }
+            set run_start [[[lindex $run 0] getBBox] xMin]
+            if {$run_end - $run_start < $width} continue
+            set distance [expr {abs($run_start - $x) + abs($row_y - $y)}]
+            if {$best_distance eq {} || $distance < $best_distance} {
+                set best $run
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq {}} { fail "ECO: no filler run for [$inst getName] near ($x, $y)" }
+
+    # swap the run for the cell
+    set first [lindex $best 0]
+    set orient [$first getOrient]
+    set location [$first getLocation]
+    set removed {}
+    foreach filler $best {
+        lappend removed [$filler getName]
+        odb::dbInst_destroy $filler
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    puts [format "ECO: %s placed at (%.3f, %.3f) %s in place of %s" [$inst getName] \
+              [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]] $orient $removed]
+    return $removed
+}
+
+# Route the changed nets only, so that their old wires go and every other wire stays, and save the
+# change as the routed stage of its folder with its netlist, parasitics and timing. The label heads
+# the log lines.
+proc route_and_save_eco {label nets} {
+    global stage_folder platform
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "$label: reroute [$net getName]"
+    }
+    set markers [route_changed_nets]
+
+    save_stage detail_route
+    write_verilog $stage_folder/detail_route.v
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage_folder/detail_route.spef
+    report_corners detail_route
+    set out [open $stage_folder/detail_route.timing.txt a]
+    puts $out "router: $markers rule violations"
+    close $out
 }

@@ -15,15 +15,15 @@ $(GRADE_DESIGN): $(GRADE_DIR)/sources.sum
 
 grade-sources: $(GRADE_DESIGN)
 
-# the grade's layout, through the GDS
-grade: grade-sources
-	$(MAKE) --no-print-directory route LAYOUT=1125
+# the grade's layout, through the estimate-path ECO and the GDS
+grade: grade-sources grade-fix-sources
+	$(MAKE) --no-print-directory route part-fix LAYOUT=1125
 
 # sign-off of the grade: the layout of release 1.1 that its frozen table starts from, then the
 # grade's layout, views, sign-off run and project checks
-signoff-1125: grade-sources
+signoff-1125: grade-sources grade-fix-sources
 	$(MAKE) --no-print-directory eco LAYOUT=1.1
 	$(MAKE) --no-print-directory signoff LAYOUT=1125
 
-handoff-1125: grade-sources
+handoff-1125: grade-sources grade-fix-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=1125

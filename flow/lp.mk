@@ -13,17 +13,17 @@ $(LP_DESIGN): $(LP_DIR)/sources.sum
 
 lp-sources: $(LP_DESIGN)
 
-# the part's layout, through the GDS
-lp: lp-sources
-	$(MAKE) --no-print-directory route lp-hold LAYOUT=lp
+# the part's layout, through the hold ECO, the estimate-path ECO and the GDS
+lp: lp-sources lp-fix-sources
+	$(MAKE) --no-print-directory route lp-hold part-fix LAYOUT=lp
 
 # sign-off of the part: the layout of release 1.1 that its frozen table starts from, then the part's
 # layout, views, sign-off run and project checks
-signoff-lp: lp-sources
+signoff-lp: lp-sources lp-fix-sources
 	$(MAKE) --no-print-directory eco LAYOUT=1.1
 	$(MAKE) --no-print-directory signoff LAYOUT=lp
 
-handoff-lp: lp-sources
+handoff-lp: lp-sources lp-fix-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=lp
 
 # The hold ECO on the routed database, saved as the routed stage of its own folder, for the
@@ -33,23 +33,23 @@ ifneq ($(filter lp compact spare,$(LAYOUT)),)
 .PHONY: lp-hold
 HOLD_ECO_INPUTS := $(FLOW_DIR)/detail_route.odb flow/hold_eco.tcl flow/routed_report.tcl flow/corner_session.tcl \
     $(ROUTE_COMMON) constraints/func.sdc
-$(ROUTED_DIR)/hold_eco.sum: $(HOLD_ECO_INPUTS) FORCE
+$(HOLD_DIR)/hold_eco.sum: $(HOLD_ECO_INPUTS) FORCE
 	$(call content_sum,$@,$(HOLD_ECO_INPUTS),$(TOOL_VERSIONS) $(THREADS)$(SUM_GRADE))
 
-$(ROUTED_DIR)/detail_route.odb: $(ROUTED_DIR)/hold_eco.sum
+$(HOLD_DIR)/detail_route.odb: $(HOLD_DIR)/hold_eco.sum
 	@echo "stage hold_eco"
 	@start=$$(date +%s); \
-	HOLD_ECO_START=$(FLOW_DIR)/detail_route.odb HOLD_ECO_FOLDER=$(ROUTED_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
-	    $(ROUTER) flow/hold_eco.tcl > $(ROUTED_DIR)/hold_eco.log 2>&1 \
-	    || { grep -E "ERROR|Error" $(ROUTED_DIR)/hold_eco.log | tail -20; rm -f $@; exit 1; }; \
-	FLOW_FOLDER=$(ROUTED_DIR) FLOW_GRADE=$(GRADE_SETTINGS) $(ROUTER) flow/routed_report.tcl > $(ROUTED_DIR)/report.log 2>&1 \
-	    || { grep -E "ERROR|Error" $(ROUTED_DIR)/report.log | tail -20; rm -f $@; exit 1; }; \
-	echo "hold_eco: $$(( $$(date +%s) - start )) s" | tee $(ROUTED_DIR)/hold_eco.time
-	@grep -E "^(Hold ECO|Route):" $(ROUTED_DIR)/hold_eco.log
+	HOLD_ECO_START=$(FLOW_DIR)/detail_route.odb HOLD_ECO_FOLDER=$(HOLD_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
+	    $(ROUTER) flow/hold_eco.tcl > $(HOLD_DIR)/hold_eco.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(HOLD_DIR)/hold_eco.log | tail -20; rm -f $@; exit 1; }; \
+	FLOW_FOLDER=$(HOLD_DIR) FLOW_GRADE=$(GRADE_SETTINGS) $(ROUTER) flow/routed_report.tcl > $(HOLD_DIR)/report.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(HOLD_DIR)/report.log | tail -20; rm -f $@; exit 1; }; \
+	echo "hold_eco: $$(( $$(date +%s) - start )) s" | tee $(HOLD_DIR)/hold_eco.time
+	@grep -E "^(Hold ECO|Route):" $(HOLD_DIR)/hold_eco.log
 
-$(ROUTED_DIR)/final.gds: $(ROUTED_DIR)/detail_route.odb flow/gds.py
-	$(call stream_gds,$(ROUTED_DIR))
+$(HOLD_DIR)/final.gds: $(HOLD_DIR)/detail_route.odb flow/gds.py
+	$(call stream_gds,$(HOLD_DIR))
 
-lp-hold: $(ROUTED_DIR)/final.gds
-	@cat $(ROUTED_DIR)/detail_route.timing.txt
+lp-hold: $(HOLD_DIR)/final.gds
+	@cat $(HOLD_DIR)/detail_route.timing.txt
 endif

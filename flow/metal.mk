@@ -1,6 +1,6 @@
 # The metal revision of release 1.5: a change in metal and vias on the spare base's routed database
 
-.PHONY: metal metal-sources metal-synth metal-eco signoff-metal handoff-metal metal-bench-sim metal-ready-sweep
+.PHONY: metal metal-sources metal-eco signoff-metal handoff-metal metal-bench-sim metal-ready-sweep
 
 # the RTL and testbench of the spare base with the metal revision's patches after the low-power ones
 METAL_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv)) $(DESIGN) $(METAL_PATCHES) scripts/eco_sources.sh
@@ -29,29 +29,10 @@ metal-ready-sweep: $(METAL_DESIGN)
 	    scripts/run_bench.sh $(METAL_DIR)/ready-sweep
 	@grep -H "^core_ready:" $(METAL_DIR)/ready-sweep/run.*.log
 
-# The patched RTL synthesized as the spare base's is, the reference of the equivalence checks. Only
-# the RTL differs from the spare base's synthesis.
-METAL_SYNTH_DIR := $(METAL_DIR)/synth
-METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
-METAL_RTL = $(call design_files,$(METAL_DESIGN))
-$(METAL_SYNTH_DIR)/synth.sum: $(METAL_DESIGN) tools/synthesis.tcl constraints/func.sdc FORCE
-	$(call content_sum,$@,$(METAL_RTL) tools/synthesis.tcl constraints/func.sdc,$(TOOL_VERSIONS) $(SYNTHESIS_EFFORT) $(TOP)$(SUM_GRADE))
-
-$(METAL_NETLIST): $(METAL_SYNTH_DIR)/synth.sum
-	@echo "synthesis of $(TOP), metal revision"
-	@start=$$(date +%s); \
-	SYNTH_OUTPUT=$(METAL_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(METAL_RTL)" SYNTH_PARAMETERS="" \
-	SYNTH_SDC=constraints/func.sdc $(FLOW_ENV) SYNTH_EFFORT=$(SYNTHESIS_EFFORT) THREADS=$(THREADS) \
-	$(SYNTHESIS) > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }; \
-	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(METAL_SYNTH_DIR)/synth.time
-	@grep "^Synthesis:" $(METAL_SYNTH_DIR)/synth.log
-
-metal-synth: $(METAL_NETLIST)
-
-# the change on the spare base's routed database after its hold ECO, saved as the routed stage of
-# its own folder
-METAL_START := $(SPARE_DIR)/hold/detail_route.odb
-METAL_INPUTS := $(METAL_START) flow/metal_eco.tcl flow/metal_common.tcl $(ROUTE_COMMON) constraints/func.sdc
+# the change on the spare base's routed database after its hold ECO and its estimate-path ECO, saved
+# as the routed stage of its own folder
+METAL_START := $(SPARE_DIR)/fix/detail_route.odb
+METAL_INPUTS := $(METAL_START) flow/metal_eco.tcl flow/metal_common.tcl flow/eco_edits.tcl $(ROUTE_COMMON) constraints/func.sdc
 $(METAL_DIR)/eco/metal.sum: $(METAL_INPUTS) FORCE
 	$(call content_sum,$@,$(METAL_INPUTS),$(TOOL_VERSIONS) $(THREADS))
 
@@ -67,41 +48,21 @@ $(METAL_DIR)/eco/detail_route.odb: $(METAL_DIR)/eco/metal.sum
 $(METAL_DIR)/eco/final.gds: $(METAL_DIR)/eco/detail_route.odb flow/gds.py
 	$(call stream_gds,$(METAL_DIR)/eco)
 
-# The fix of the estimate path on the metal change's routed database, saved as the routed stage of
-# its own folder: the context queue takes the writer's estimate half, and the north port's last row
-# counts only while it moves.
-METAL_FIX_START := $(METAL_DIR)/eco/detail_route.odb
-METAL_FIX_INPUTS := $(METAL_FIX_START) flow/metal_fix.tcl flow/metal_common.tcl $(ROUTE_COMMON) constraints/func.sdc
-$(METAL_DIR)/fix/fix.sum: $(METAL_FIX_INPUTS) FORCE
-	$(call content_sum,$@,$(METAL_FIX_INPUTS),$(TOOL_VERSIONS) $(THREADS))
-
-$(METAL_DIR)/fix/detail_route.odb: $(METAL_DIR)/fix/fix.sum
-	@echo "stage metal fix"
-	@start=$$(date +%s); \
-	METAL_START=$(METAL_FIX_START) METAL_FOLDER=$(METAL_DIR)/fix FLOW_HOOKS=$(FLOW_HOOKS) $(FLOW_ENV) \
-	    $(ROUTER) flow/metal_fix.tcl > $(METAL_DIR)/fix/fix.log 2>&1 \
-	    || { grep -E "ERROR|Error" $(METAL_DIR)/fix/fix.log | tail -20; rm -f $@; exit 1; }; \
-	echo "fix: $$(( $$(date +%s) - start )) s" | tee $(METAL_DIR)/fix/fix.time
-	@grep -E "^(metal|Route):" $(METAL_DIR)/fix/fix.log | grep -v "^metal: reroute" | grep -v "^metal: .* through "
-
-$(METAL_DIR)/fix/final.gds: $(METAL_DIR)/fix/detail_route.odb flow/gds.py
-	$(call stream_gds,$(METAL_DIR)/fix)
-
 ifeq ($(LAYOUT),metal)
-metal-eco: $(METAL_DIR)/eco/final.gds $(METAL_DIR)/fix/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
-	@cat $(METAL_DIR)/fix/detail_route.timing.txt
+metal-eco: $(METAL_DIR)/eco/final.gds $(REFERENCE_NETLIST) $(METAL_DESIGN)
+	@cat $(METAL_DIR)/eco/detail_route.timing.txt
 endif
 
-# the spare base through its hold ECO, then the change
-metal: lp-sources metal-sources
+# the spare base through its hold ECO and its estimate-path ECO, then the change
+metal: lp-sources lp-fix-sources metal-sources
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory metal-eco LAYOUT=metal
 
 # sign-off of the part: the spare base that its frozen table starts from, then the change, its
 # views, its sign-off run and the project checks
-signoff-metal: lp-sources metal-sources
+signoff-metal: lp-sources lp-fix-sources metal-sources
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory signoff LAYOUT=metal
 
-handoff-metal: lp-sources metal-sources
+handoff-metal: lp-sources lp-fix-sources metal-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=metal

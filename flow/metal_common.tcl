@@ -1,6 +1,7 @@
 # Spare-cell edits of the metal changes
 
 source flow/corners.tcl
+source flow/eco_edits.tcl
 
 # The start is the routed database before the change, which writes its own folder.
 set start $env(METAL_START)
@@ -105,24 +106,9 @@ proc move_pin {inst pin net} {
 # Route the changed nets only, so that their old wires go and every other wire stays, and save the
 # change as the routed stage of its folder with its netlist, parasitics and timing.
 proc route_and_save_change {} {
-    global changed_nets used cut_ties stage_folder platform
-    set changed_nets [lsort -unique $changed_nets]
-    foreach net $changed_nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "metal: reroute [$net getName]"
-    }
+    global changed_nets used cut_ties
     puts "metal: [llength $used] spare cells used: [join $used {, }]"
     puts "metal: [llength $cut_ties] tie connections cut"
     foreach cut $cut_ties { puts "metal: cut $cut" }
-    set markers [route_changed_nets]
-
-    save_stage detail_route
-    write_verilog $stage_folder/detail_route.v
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stage_folder/detail_route.spef
-    report_corners detail_route
-    set out [open $stage_folder/detail_route.timing.txt a]
-    puts $out "router: $markers rule violations"
-    close $out
+    route_and_save_eco metal $changed_nets
 }

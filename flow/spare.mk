@@ -3,17 +3,17 @@
 
 .PHONY: spare signoff-spare handoff-spare spare-table
 
-# the part's layout, through the hold ECO stage and the GDS
-spare: lp-sources
-	$(MAKE) --no-print-directory route lp-hold LAYOUT=spare
+# the part's layout, through the hold ECO stage, the estimate-path ECO and the GDS
+spare: lp-sources lp-fix-sources
+	$(MAKE) --no-print-directory route lp-hold part-fix LAYOUT=spare
 
 # sign-off of the part: the layout of release 1.4 that its frozen table starts from, then the part's
 # layout, views, sign-off run and project checks
-signoff-spare: lp-sources
+signoff-spare: lp-sources lp-fix-sources
 	$(MAKE) --no-print-directory compact
 	$(MAKE) --no-print-directory signoff LAYOUT=spare
 
-handoff-spare: lp-sources
+handoff-spare: lp-sources lp-fix-sources
 	$(MAKE) --no-print-directory handoff LAYOUT=spare
 
 # the table of cluster places, drawn from the placement start and committed

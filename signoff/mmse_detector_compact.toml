@@ -1,12 +1,12 @@
 # mmse_detector sign-off, the compact version of release 1.4
 
 include = ["signoff/mmse_detector_compact.limits.toml", "signoff/mmse_detector.shared.toml"]
-design = "build/lp/src/design.json"
+design = "build/lp/fix-src/design.json"
 
 [files]
-synth = "build/compact/synth/mmse_detector.v"
-def = "build/compact/hold/final.def"
-gds = "build/compact/hold/final.gds"
+synth = "build/lp/fix-synth/mmse_detector.v"
+def = "build/compact/fix/final.def"
+gds = "build/compact/fix/final.gds"
 
 # the constraints of release 1.1 as they stand
 [[mode]]
@@ -19,7 +19,7 @@ sdc = ["constraints/shift.sdc"]
 
 # A new layout of the low-power version's netlist in an outline of its own.
 [frozen]
-start = "build/lp/hold/final.def"
+start = "build/lp/fix/final.def"
 keep = ["ports", "pin_order"]
 reason = "the part lays out the netlist of release 1.3 afresh in a smaller 3:2 outline sized at 65% starting utilization, so it is no drop-in: the outline and the pin shapes and places follow the new die and are left out, as are netlist, logic, placement, clock_tree and base_layers; what the SoC keeps is the ports and the order of the pins on each edge"
 
@@ -55,9 +55,9 @@ load_ff = 4
 [[extra_bench]]
 top = "mmse_detector_tb"
 files = [
-    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
-    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
-    "build/lp/src/tb/mmse_detector_tb.sv", "tests/gating/layout_names.sv",
+    "model/mmse_model_pkg.sv", "build/lp/fix-src/tb/mmse_tb_pkg.sv", "build/lp/fix-src/tb/stream_source.sv",
+    "build/lp/fix-src/tb/stream_sink.sv", "build/lp/fix-src/tb/ahb_master.sv", "build/lp/fix-src/tb/mmse_scoreboard.sv",
+    "build/lp/fix-src/tb/mmse_detector_tb.sv", "tests/gating/layout_names.sv",
     "tests/gating/gate_activity.sv",
 ]
 plusargs = ["+test=workload +gate_activity_budget=tests/gating/workload_accesses.txt"]
@@ -70,8 +70,8 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "estimate_path_tb"
 files = [
-    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
-    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
+    "model/mmse_model_pkg.sv", "build/lp/fix-src/tb/mmse_tb_pkg.sv", "build/lp/fix-src/tb/stream_source.sv",
+    "build/lp/fix-src/tb/stream_sink.sv", "build/lp/fix-src/tb/ahb_master.sv", "build/lp/fix-src/tb/mmse_scoreboard.sv",
     "tests/mutants/estimate_path_tb.sv",
 ]
 plusargs = ["+test=ranking", "+test=padding", "+test=cut_header"]
@@ -83,9 +83,9 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "mmse_detector_tb"
 files = [
-    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
-    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
-    "build/lp/src/tb/mmse_detector_tb.sv", "tests/mutants/inverse_gate_idle.sv",
+    "model/mmse_model_pkg.sv", "build/lp/fix-src/tb/mmse_tb_pkg.sv", "build/lp/fix-src/tb/stream_source.sv",
+    "build/lp/fix-src/tb/stream_sink.sv", "build/lp/fix-src/tb/ahb_master.sv", "build/lp/fix-src/tb/mmse_scoreboard.sv",
+    "build/lp/fix-src/tb/mmse_detector_tb.sv", "tests/mutants/inverse_gate_idle.sv",
 ]
 plusargs = ["+test=single"]
 timescale = "1ns/1ps"
@@ -97,9 +97,9 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "mmse_detector_tb"
 files = [
-    "model/mmse_model_pkg.sv", "build/lp/src/tb/mmse_tb_pkg.sv", "build/lp/src/tb/stream_source.sv",
-    "build/lp/src/tb/stream_sink.sv", "build/lp/src/tb/ahb_master.sv", "build/lp/src/tb/mmse_scoreboard.sv",
-    "build/lp/src/tb/mmse_detector_tb.sv", "tests/gating/layout_names.sv",
+    "model/mmse_model_pkg.sv", "build/lp/fix-src/tb/mmse_tb_pkg.sv", "build/lp/fix-src/tb/stream_source.sv",
+    "build/lp/fix-src/tb/stream_sink.sv", "build/lp/fix-src/tb/ahb_master.sv", "build/lp/fix-src/tb/mmse_scoreboard.sv",
+    "build/lp/fix-src/tb/mmse_detector_tb.sv", "tests/gating/layout_names.sv",
     "tests/mutants/idle_units_after_reset.sv",
 ]
 plusargs = ["+test=single", "+verilator+rand+reset+0 +test=single"]
@@ -116,16 +116,16 @@ timescale = "1ns/1ps"
 # the part's sources without the RTL patch of release 1.1, which the core reset runs must catch
 [[fault]]
 name = "eco_rtl_reverted"
-build = "scripts/eco_sources.sh build/lp/src eco/tb.patch lp/rtl.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch"
 fails = "bench:run/test=core_reset,seed=1"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 # the bench's check on the inverse sequencer's bank index, in the part's testbench
 [[fault]]
 name = "inverse_bank_past_end"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/inverse_bank_past_end.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/inverse_bank_past_end.patch"
 fails = "bench:run/test=workload"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 # the project's own checks on the part's layout, each seen failing on a bad input in every whole run
 
@@ -138,17 +138,17 @@ needs = ["build/compact/handoff/mmse_detector.v", "build/compact/flow/scan_chain
 
 [[fault]]
 name = "powerup_tlast_reset"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/powerup_tlast_reset.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/powerup_tlast_reset.patch"
 command = "make powerup-only LAYOUT=compact"
 says = "layer_tlast is x"
-needs = ["build/compact/handoff/mmse_detector.v", "build/lp/src/design.json"]
+needs = ["build/compact/handoff/mmse_detector.v", "build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "powerup_held_valid"
 build = "python3 tests/faults/powerup_held_valid.py --netlist build/compact/handoff/mmse_detector.v"
 command = "make powerup-only LAYOUT=compact"
 says = "layer_tvalid is x"
-needs = ["build/compact/handoff/mmse_detector.v", "build/lp/src/design.json"]
+needs = ["build/compact/handoff/mmse_detector.v", "build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "long_scan_chain"
@@ -159,112 +159,112 @@ needs = ["build/compact/flow/detail_place.def"]
 
 [[fault]]
 name = "moved_slice_register"
-build = "python3 tests/faults/move_slice_register.py --def build/compact/hold/detail_route.def"
+build = "python3 tests/faults/move_slice_register.py --def build/compact/fix/detail_route.def"
 command = "make check-slices-only LAYOUT=compact"
 says = "um from its site"
-needs = ["build/compact/flow/slices.def", "build/compact/hold/detail_route.def"]
+needs = ["build/compact/flow/slices.def", "build/compact/fix/detail_route.def"]
 
 [[fault]]
 name = "slvt_swap"
-build = "python3 tests/faults/swap_to_slvt.py --def build/compact/hold/detail_route.def"
+build = "python3 tests/faults/swap_to_slvt.py --def build/compact/fix/detail_route.def"
 command = "make check-vt-only LAYOUT=compact"
 says = "is over 35%"
-needs = ["build/compact/hold/detail_route.def"]
+needs = ["build/compact/fix/detail_route.def"]
 
 [[fault]]
 name = "stretched_outline"
-build = "python3 tests/faults/stretch_outline.py --def build/compact/hold/detail_route.def"
+build = "python3 tests/faults/stretch_outline.py --def build/compact/fix/detail_route.def"
 command = "make check-outline-only LAYOUT=compact"
 says = "is not 3:2"
-needs = ["build/compact/flow/floorplan.def", "build/compact/hold/detail_route.def"]
+needs = ["build/compact/flow/floorplan.def", "build/compact/fix/detail_route.def"]
 
 [[fault]]
 name = "bypassed_clock_gate"
-build = "python3 tests/faults/bypass_clock_gate.py --def build/compact/hold/detail_route.def"
+build = "python3 tests/faults/bypass_clock_gate.py --def build/compact/fix/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=compact"
 says = "is ungated and not listed"
-needs = ["build/compact/hold/detail_route.def"]
+needs = ["build/compact/fix/detail_route.def"]
 
 [[fault]]
 name = "ungated_memory_clock"
-build = "python3 tests/faults/ungate_memory_clock.py --def build/compact/hold/detail_route.def"
+build = "python3 tests/faults/ungate_memory_clock.py --def build/compact/fix/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=compact"
 says = "FAIL memory clock pin staging_ram0.macro/rclk"
-needs = ["build/compact/hold/detail_route.def"]
+needs = ["build/compact/fix/detail_route.def"]
 
 # the gate activity runs, each memory clock gate held to the accesses of its pin on the workload
 [[fault]]
 name = "memory_gate_open_rtl"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/memory_gate_open.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/memory_gate_open.patch"
 command = "make check-gate-activity-only LAYOUT=compact GATE_ACTIVITY_RUNS=rtl"
 says = "gram_ram.macro/wclk: an edge without an access"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "memory_gate_shut_rtl"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/memory_gate_shut.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/memory_gate_shut.patch"
 command = "make check-gate-activity-only LAYOUT=compact GATE_ACTIVITY_RUNS=rtl"
 says = "estimate_ram0.macro/clk: an access without an edge"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "memory_gate_open_netlist"
 build = "python3 tests/faults/tie_memory_gate.py --netlist build/compact/handoff/mmse_detector.v --gate staging_ram0.read_gate.icg --enable 1"
 command = "make check-gate-activity-only LAYOUT=compact GATE_ACTIVITY_RUNS=netlist"
 says = "staging_ram0.macro/rclk: an edge without an access"
-needs = ["build/compact/handoff/mmse_detector.v", "build/lp/src/design.json"]
+needs = ["build/compact/handoff/mmse_detector.v", "build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "memory_gate_shut_netlist"
 build = "python3 tests/faults/tie_memory_gate.py --netlist build/compact/handoff/mmse_detector.v --gate staging_ram0.read_gate.icg --enable 0"
 command = "make check-gate-activity-only LAYOUT=compact GATE_ACTIVITY_RUNS=netlist"
 says = "staging_ram0.macro/rclk: an access without an edge"
-needs = ["build/compact/handoff/mmse_detector.v", "build/lp/src/design.json"]
+needs = ["build/compact/handoff/mmse_detector.v", "build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "estimate_enable_held"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/estimate_enable_held.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/estimate_enable_held.patch"
 command = "make check-gate-activity-only LAYOUT=compact GATE_ACTIVITY_RUNS=rtl"
 says = "accesses, over the 4848 of the access table"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 # the extra benches of the mutant survivors, each in the four-state simulator on a fault of its kind
 [[fault]]
 name = "lane_operand_set_in_reset"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/lane_operand_set_in_reset.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/lane_operand_set_in_reset.patch"
 command = "make check-extra-benches-only LAYOUT=compact EXTRA_BENCH_SELECT=idle_units_after_reset"
 says = "lane[0].cg_lane.icg opens"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "data_layers_unloaded"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/data_layers_unloaded.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/data_layers_unloaded.patch"
 command = "make check-extra-benches-only LAYOUT=compact EXTRA_BENCH_SELECT=rand+reset+0"
 says = "still running after"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 [[fault]]
 name = "pairing_skips_fourth_context"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/pairing_skips_fourth_context.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/pairing_skips_fourth_context.patch"
 command = "make check-extra-benches-only LAYOUT=compact EXTRA_BENCH_SELECT=pairing_behind_drops"
 says = "pairing waited behind the dropped contexts"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 # the part's sources without its own RTL patch, whose memory clocks rise in every cycle
 [[fault]]
 name = "lp_rtl_reverted"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch"
 command = "make check-gate-activity-only LAYOUT=compact GATE_ACTIVITY_RUNS=rtl"
 says = "16 of 16 memory clock pins fail"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 # the inverse unit's busy held high, whose clock gate the idle run must find open in a quiet part
 [[fault]]
 name = "inverse_busy_held"
-build = "scripts/eco_sources.sh build/lp/src eco/rtl.patch eco/tb.patch lp/rtl.patch tests/faults/inverse_busy_held.patch"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/inverse_busy_held.patch"
 command = "make check-inverse-idle-only LAYOUT=compact"
 says = "gate enable 1 with the part quiet"
-needs = ["build/lp/src/design.json"]
+needs = ["build/lp/fix-src/design.json"]
 
 # committed hand-off views of the part, equal to those that 'make handoff-compact' builds
 [[rebuilt]]
@@ -278,23 +278,39 @@ built = "build/compact/handoff/mmse_detector_*.lib"
 # the part's starting utilization, held at 65%: the outline of 53% must fail
 [[fault]]
 name = "outline_at_53_percent"
-build = "python3 tests/faults/resize_outline.py --def build/compact/flow/floorplan.def --def build/compact/hold/detail_route.def --die 201.474 134.190"
+build = "python3 tests/faults/resize_outline.py --def build/compact/flow/floorplan.def --def build/compact/fix/detail_route.def --die 201.474 134.190"
 command = "make check-outline-only LAYOUT=compact"
 says = "is off 65%"
-needs = ["build/compact/flow/floorplan.def", "build/compact/hold/detail_route.def"]
+needs = ["build/compact/flow/floorplan.def", "build/compact/fix/detail_route.def"]
 
 # a die off 3:2 by 0.324 um, past the 0.290 um that the floorplan formula can give
 [[fault]]
 name = "outline_past_formula_limit"
-build = "python3 tests/faults/resize_outline.py --def build/compact/flow/floorplan.def --def build/compact/hold/detail_route.def --die 182.736 121.500"
+build = "python3 tests/faults/resize_outline.py --def build/compact/flow/floorplan.def --def build/compact/fix/detail_route.def --die 182.736 121.500"
 command = "make check-outline-only LAYOUT=compact"
 says = "die 182.736 x 121.500 um is not 3:2"
-needs = ["build/compact/flow/floorplan.def", "build/compact/hold/detail_route.def"]
+needs = ["build/compact/flow/floorplan.def", "build/compact/fix/detail_route.def"]
 
 # a NAND2 moved into the channel between power_ram0 and power_ram1 of the routed layout
 [[fault]]
 name = "logic_in_channel"
-build = "python3 tests/faults/logic_in_channel.py --def build/compact/hold/detail_route.def"
+build = "python3 tests/faults/logic_in_channel.py --def build/compact/fix/detail_route.def"
 command = "make check-channels-only LAYOUT=compact"
 says = "stands in the channel power_ram0-power_ram1"
-needs = ["build/compact/hold/detail_route.def"]
+needs = ["build/compact/fix/detail_route.def"]
+
+# the estimate-path ECO undone in part: the context queue takes the offered half at header_valid,
+# which the errors run's estimate half case must catch through the answer of the PRB behind it
+[[fault]]
+name = "half_from_offer"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/half_from_offer.patch"
+fails = "bench:run/test=errors"
+needs = ["build/lp/fix-src/design.json"]
+
+# the estimate-path ECO undone in part: the last row counts before it moves, which the gap run's
+# last row cases must catch as a stall of estimate_tready inside the packet
+[[fault]]
+name = "last_row_without_valid"
+build = "scripts/eco_sources.sh build/lp/fix-src eco/rtl.patch eco/tb.patch lp/rtl.patch fix/rtl.patch fix/tb.patch tests/faults/last_row_without_valid.patch"
+fails = "bench:run/test=gap"
+needs = ["build/lp/fix-src/design.json"]

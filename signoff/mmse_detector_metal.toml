@@ -1,12 +1,12 @@
-# mmse_detector sign-off, the metal revision of release 1.5 with the metal fix of the estimate path
+# mmse_detector sign-off, the metal revision of release 1.5 on the spare base with the estimate-path ECO
 
 include = ["signoff/mmse_detector_metal.limits.toml", "signoff/mmse_detector.shared.toml"]
 design = "build/metal/src/design.json"
 
 [files]
 synth = "build/metal/synth/mmse_detector.v"
-def = "build/metal/fix/final.def"
-gds = "build/metal/fix/final.gds"
+def = "build/metal/eco/final.def"
+gds = "build/metal/eco/final.gds"
 
 # the constraints of release 1.1 as they stand
 [[mode]]
@@ -17,10 +17,9 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Two changes in metal and vias alone on the spare base's routed layout, the metal revision's and
-# the estimate-path fix.
+# A change in metal and vias alone on the spare base's routed layout.
 [frozen]
-start = "build/spare/hold/final.def"
+start = "build/spare/fix/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "the metal revision connects spare cells of the spare base with metal and vias alone: every cell, filler included, keeps its master and place, and the abstract is the spare base's"
 
@@ -160,38 +159,38 @@ needs = ["build/spare/flow/detail_place.def"]
 
 [[fault]]
 name = "moved_slice_register"
-build = "python3 tests/faults/move_slice_register.py --def build/metal/fix/detail_route.def"
+build = "python3 tests/faults/move_slice_register.py --def build/metal/eco/detail_route.def"
 command = "make check-slices-only LAYOUT=metal"
 says = "um from its site"
-needs = ["build/spare/flow/slices.def", "build/metal/fix/detail_route.def"]
+needs = ["build/spare/flow/slices.def", "build/metal/eco/detail_route.def"]
 
 [[fault]]
 name = "slvt_swap"
-build = "python3 tests/faults/swap_to_slvt.py --def build/metal/fix/detail_route.def"
+build = "python3 tests/faults/swap_to_slvt.py --def build/metal/eco/detail_route.def"
 command = "make check-vt-only LAYOUT=metal"
 says = "is over 35%"
-needs = ["build/metal/fix/detail_route.def"]
+needs = ["build/metal/eco/detail_route.def"]
 
 [[fault]]
 name = "stretched_outline"
-build = "python3 tests/faults/stretch_outline.py --def build/metal/fix/detail_route.def"
+build = "python3 tests/faults/stretch_outline.py --def build/metal/eco/detail_route.def"
 command = "make check-outline-only LAYOUT=metal"
 says = "is not 3:2"
-needs = ["build/spare/flow/floorplan.def", "build/metal/fix/detail_route.def"]
+needs = ["build/spare/flow/floorplan.def", "build/metal/eco/detail_route.def"]
 
 [[fault]]
 name = "bypassed_clock_gate"
-build = "python3 tests/faults/bypass_clock_gate.py --def build/metal/fix/detail_route.def"
+build = "python3 tests/faults/bypass_clock_gate.py --def build/metal/eco/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=metal"
 says = "is ungated and not listed"
-needs = ["build/metal/fix/detail_route.def"]
+needs = ["build/metal/eco/detail_route.def"]
 
 [[fault]]
 name = "ungated_memory_clock"
-build = "python3 tests/faults/ungate_memory_clock.py --def build/metal/fix/detail_route.def"
+build = "python3 tests/faults/ungate_memory_clock.py --def build/metal/eco/detail_route.def"
 command = "make check-clock-gating-only LAYOUT=metal"
 says = "FAIL memory clock pin staging_ram0.macro/rclk"
-needs = ["build/metal/fix/detail_route.def"]
+needs = ["build/metal/eco/detail_route.def"]
 
 # the gate activity runs, each memory clock gate held to the accesses of its pin on the workload
 [[fault]]
@@ -279,34 +278,34 @@ built = "build/metal/handoff/mmse_detector_*.lib"
 # the part's starting utilization, held at 65%: the outline of 53% must fail
 [[fault]]
 name = "outline_at_53_percent"
-build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/fix/detail_route.def --die 201.474 134.190"
+build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/eco/detail_route.def --die 201.474 134.190"
 command = "make check-outline-only LAYOUT=metal"
 says = "is off 65%"
-needs = ["build/spare/flow/floorplan.def", "build/metal/fix/detail_route.def"]
+needs = ["build/spare/flow/floorplan.def", "build/metal/eco/detail_route.def"]
 
 # a die off 3:2 by 0.324 um, past the 0.290 um that the floorplan formula can give
 [[fault]]
 name = "outline_past_formula_limit"
-build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/fix/detail_route.def --die 182.736 121.500"
+build = "python3 tests/faults/resize_outline.py --def build/spare/flow/floorplan.def --def build/metal/eco/detail_route.def --die 182.736 121.500"
 command = "make check-outline-only LAYOUT=metal"
 says = "die 182.736 x 121.500 um is not 3:2"
-needs = ["build/spare/flow/floorplan.def", "build/metal/fix/detail_route.def"]
+needs = ["build/spare/flow/floorplan.def", "build/metal/eco/detail_route.def"]
 
 # a NAND2 moved into the channel between power_ram0 and power_ram1 of the routed layout
 [[fault]]
 name = "logic_in_channel"
-build = "python3 tests/faults/logic_in_channel.py --def build/metal/fix/detail_route.def"
+build = "python3 tests/faults/logic_in_channel.py --def build/metal/eco/detail_route.def"
 command = "make check-channels-only LAYOUT=metal"
 says = "stands in the channel power_ram0-power_ram1"
-needs = ["build/metal/fix/detail_route.def"]
+needs = ["build/metal/eco/detail_route.def"]
 
 # the spare check on the metal revision: a cluster taken out of the layout
 [[fault]]
 name = "spare_cluster_removed"
-build = "python3 tests/faults/remove_spare_cluster.py --def build/metal/fix/detail_route.def --table flow/spares_compact.tsv --cluster spare_00"
+build = "python3 tests/faults/remove_spare_cluster.py --def build/metal/eco/detail_route.def --table flow/spares_compact.tsv --cluster spare_00"
 command = "make check-spares-only LAYOUT=metal"
 says = "cluster spare_00 at (109.242, 9.180) is missing"
-needs = ["build/metal/fix/detail_route.def"]
+needs = ["build/metal/eco/detail_route.def"]
 
 # the part's sources without the metal revision's RTL patch, whose ID the bench reads first
 [[fault]]
@@ -318,9 +317,9 @@ needs = ["build/metal/src/design.json"]
 # a buffer put where a run of fillers stands, which changes the base layers
 [[fault]]
 name = "buffer_in_fillers"
-build = "python3 tests/faults/buffer_in_fillers.py --def build/metal/fix/final.def"
+build = "python3 tests/faults/buffer_in_fillers.py --def build/metal/eco/final.def"
 fails = "frozen"
-needs = ["build/metal/fix/final.def"]
+needs = ["build/metal/eco/final.def"]
 
 # the estimate-path fix undone in part: the context queue takes the offered half at header_valid,
 # which the errors run's estimate half case must catch through the answer of the PRB behind it

@@ -7,7 +7,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--def", dest="def_file", default="build/metal/fix/final.def")
+parser.add_argument("--def", dest="def_file", default="build/metal/eco/final.def")
 parser.add_argument("--master", default="BUFx2_ASAP7_75t_R")
 arguments = parser.parse_args()
 

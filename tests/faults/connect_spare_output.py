@@ -9,7 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 from def_nets import Nets
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--def", dest="def_file", default="build/spare/hold/detail_route.def")
+parser.add_argument("--def", dest="def_file", default="build/spare/fix/detail_route.def")
 parser.add_argument("--cell", default="spare_00_nand0")
 parser.add_argument("--pin", default="Y")
 parser.add_argument("--net", help="the net that the output joins, by default the first logic net on an A pin")

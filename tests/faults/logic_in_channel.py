@@ -7,7 +7,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--def", dest="def_file", default="build/compact/hold/detail_route.def")
+parser.add_argument("--def", dest="def_file", default="build/compact/fix/detail_route.def")
 parser.add_argument("--master", default="NAND2", help="the first placed cell whose master starts with this moves")
 arguments = parser.parse_args()
 

@@ -7,7 +7,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--def", dest="def_file", default="build/spare/hold/detail_route.def")
+parser.add_argument("--def", dest="def_file", default="build/spare/fix/detail_route.def")
 parser.add_argument("--table", default="flow/spares_compact.tsv")
 parser.add_argument("--cluster", help="the cluster to remove, by default the table's first")
 arguments = parser.parse_args()
