@@ -1497,14 +1497,6 @@ trees, so a change on a core path takes a path with at least that much
 more slack, while the fabric_clk paths of the register unit, where the
 planned change lies, have more than 600 ps.
 
-The estimate-path fix of the metal revision is such a change on core
-paths. It takes the inverter of spare_31, about 3 µm from the context
-queue's half logic, and the NAND2 of spare_27, about 8 µm from the
-writer's last-row term. Its new path runs from the ``estimate_tvalid``
-input buffer through that NAND2 and the writer's ready logic to the
-writer's clock gate, whose clock arrives about 130 ps before the budgets'
-reference pin, and it has 10.9 ps of setup slack at SS (run r44).
-
 Ties and checks
 ^^^^^^^^^^^^^^^
 
@@ -1622,11 +1614,102 @@ grid are as they were. The flow's timing report is the same as that of the
 1.0 layout to the tenth of a picosecond (setup +10.6 ps at SS, hold +6.1 ps
 at FF), and ``make clock-skew-pairs`` gives the same skew figures.
 
-``make eco-synth`` applies the same edits, from the same file, to the
-synthesized netlist of release 1.0 (``flow/eco_netlist.tcl``). That netlist
-is the reference of the sign-off command's equivalence check, so the check
-compares two netlists that share the 1.0 mapping outside the change, while
-its RTL check compares the ECO's netlist with the patched RTL.
+The estimate-path ECO runs on this stage's database (The estimate-path
+ECO), and release 1.1's equivalence reference is the synthesis of its
+sources with both RTL patches.
+
+The estimate-path ECO
+---------------------
+
+Every part that is handed off carries the estimate-path change
+(specification, The estimate-path ECO) as a functional ECO on its last
+routed stage, so that everything else keeps its sign-off:
+``flow/fix_eco.tcl`` runs on release 1.1's ECO stage (``build/eco/flow``),
+the grade's routed stage (``build/1125/flow``) and the hold ECO stages of
+the low-power version, the compact version and the spare base
+(``build/lp/hold``, ``build/compact/hold``, ``build/spare/hold``), and
+writes the routed stage of its own folder, ``build/PART/fix``. The metal
+revision's change runs on ``build/spare/fix``.
+
+The script works in these steps, and stops where the netlist does not have
+the shape that a step expects:
+
+#. It reads the routed database with the three corners and the built
+   constraints, and starts incremental global routing.
+#. The estimate half. It finds the writer's half register
+   ``u_writer.half_q``, whose D pin must carry the context queue's offer
+   (an inverter on the QN of ``u_sequencer.u_contexts.free_half_q``), the
+   four context halves ``estimate_half_q[0..3]``, whose D pins must be on
+   that offer, and the cells in front of the two ``half_busy_q`` flags,
+   each of which must take the offer or its inverse on one pin. It adds an
+   inverter on the writer register's QN (``fix_header_half``) and moves
+   those six pins to the writer's half, true or inverted as they took the
+   offer.
+#. The last row. It finds the one cell that takes ``estimate_tready``'s
+   register, through buffers and inverters, beside inputs that come from
+   ``u_writer.port_row_q`` within three cells: the last-row term. In every
+   part that is an OR of inverted literals, so with the valid pin in the
+   term its output is its old output OR ~estimate_tvalid, and so is the
+   output of each OR gate that it alone feeds. The script follows that
+   chain and joins the valid pin at its end through an inverter
+   (``fix_tvalid_inverted``) and an OR2 (``fix_last_row_moving``), so that
+   the input's path to the writer's clock gate skips the chain.
+#. It places each new cell in the run of abutting fillers nearest to the
+   cells that it feeds, fills what is left of the run, and checks the
+   placement. No placed cell moves.
+#. It destroys the wires of the eight nets whose pins changed and routes
+   them, leaving every other wire as it was, then writes the database, the
+   DEF and the netlist, extracts the parasitics and reports the timing at
+   SS, TT and FF and the paths through the changed nets.
+
+.. list-table:: The estimate-path ECO by part, on each ECO stage's own parasitics
+   :header-rows: 1
+
+   * - Part
+     - fix_header_half (µm)
+     - fix_last_row_moving (µm)
+     - Chain joined after
+     - Valid path at SS
+     - Worst setup at SS
+   * - Release 1.1
+     - (98.712, 77.220)
+     - (96.336, 86.400)
+     - OR5, OR4, OR3
+     - +91.2 ps
+     - +10.6 ps, as before
+   * - The 1.125 GHz grade
+     - (133.650, 83.700)
+     - (103.680, 85.860)
+     - OR4, OR4
+     - +33.3 ps
+     - +17.3 ps, as before
+   * - The low-power version
+     - (104.004, 78.300)
+     - (97.524, 85.050)
+     - OR5, OR4
+     - +74.9 ps
+     - +8.6 ps, as before
+   * - The compact version
+     - (90.072, 55.620)
+     - (53.838, 76.410)
+     - OR5, OR4
+     - +151.2 ps
+     - +20.1 ps, as before
+   * - The spare base
+     - (88.128, 53.730)
+     - (77.382, 68.310)
+     - OR5, OR4
+     - +90.9 ps
+     - +11.5 ps, as before
+
+``fix_tvalid_inverted`` stands beside ``fix_last_row_moving`` in every
+part. The valid path runs from ``estimate_tvalid`` into the writer's clock
+gate (``cg_writer.icg``), and the paths through the writer's half have more
+than 540 ps of setup slack at SS and 42 ps of hold slack at FF. Each stage
+takes under a minute with four threads and leaves no router marker. On
+release 1.1 the sign-off command's frozen check, against release 1.0,
+counts the five gates of both ECOs and fourteen nets rerouted, with no
+cell moved or resized.
 
 Slice script hand-off
 ---------------------

@@ -8,11 +8,13 @@ edge. The AHB-Lite register port, both clocks, both resets and the scan
 ports are on the south edge, and the supply pins are M9 straps across the
 whole block. The block was signed off by run r12 on the routed layout of
 commit e33b289, and every layout figure in this guide is of that layout.
-Release 1.1 hands off the same layout with one ECO in the register unit:
-two gates in place of six fillers and six nets rerouted (floorplan
-document, ECO of release 1.1). Its pins, outline, clock tree, placement and
-power grid are those of release 1.0, so every figure here holds for it
-too, and its views are in ``views/1.1``.
+Release 1.1 hands off the same layout with two ECOs: two gates in the
+register unit in place of six fillers and six nets rerouted (floorplan
+document, ECO of release 1.1), and three gates of the estimate path in
+place of fillers and eight nets rerouted (floorplan document, The
+estimate-path ECO). Its pins, outline, clock tree, placement and power
+grid are those of release 1.0, so every figure here holds for it too, and
+its views are in ``views/1.1``. Release 1.0 is not handed off.
 
 Instances and rate
 ------------------
@@ -880,15 +882,9 @@ revision). The spare base is release 1.4's compact version with clusters
 of spare cells in its base layers, laid out afresh in the same outline. The
 metal revision is made from the spare base by a change of metal and vias
 alone, and adds STATUS.core_ready and the ID 0x4D4D0002 (interface
-document, The metal revision). A second change of metal and vias alone,
-the estimate-path fix, mends two faults of the north port that the spare
-base and every earlier release carry: a PRB that can be answered from
-another PRB's estimates with no STATUS bit set, and a one-cycle fall of
-estimate_tready before a packet's last row (interface document, The metal
-revision). The spare base and the earlier releases keep both faults, so
-use the metal revision where they matter. Both parts have release 1.4's
-netlist function apart from those changes, and its ports, port budgets,
-period, modes and cycles a PRB.
+document, The metal revision). Both parts have release 1.4's netlist
+function apart from that change, and its ports, port budgets, period,
+modes and cycles a PRB.
 
 The spare base keeps release 1.4's abstract, supply straps and pin order
 exactly: ``make check-dropin LAYOUT=spare`` compares its abstract and M9
@@ -940,10 +936,37 @@ drop-in for release 1.4 and you can keep balancing to release 1.4's table.
 
 The metal revision has the spare base's abstract, straps, clock trees and
 scan chains, because no cell moves. Its views are in ``views/metal``, and
-those of the spare base in ``views/spare``. With the estimate-path fix,
-``estimate_tvalid`` also reaches ``estimate_tready``'s flip-flop and the
-estimate writer's clock gate through a few gates, so its setup in the
-metal revision's Liberty views is about 278 ps at SS, where the spare
-base's is below 0. The north budget of 375 ps still holds, with 10.9 ps to
-spare at SS (run r44). The block places no decap cells, so the SoC's grid
-must supply what decoupling it needs, as for every earlier release.
+those of the spare base in ``views/spare``. The block places no decap
+cells, so the SoC's grid must supply what decoupling it needs, as for every
+earlier release.
+
+The estimate-path ECO
+---------------------
+
+Every part that is handed off carries the estimate-path ECO (specification,
+The estimate-path ECO). It changes no pin, outline, strap, clock tree or
+scan chain, so each part's abstract and the tables above stand. In it,
+``estimate_tvalid`` reaches ``estimate_tready``'s flip-flop and the
+estimate writer's clock gate through a few gates, so its setup at SS in
+each part's Liberty views is well above 0, where before the ECO it was
+below 0. The table gives that setup at SS at the smallest input transition, the
+larger of the rising and falling figures, from the committed views.
+
+.. list-table:: Setup of estimate_tvalid at SS in the Liberty views
+   :header-rows: 1
+
+   * - Part
+     - Setup
+   * - Release 1.1
+     - 194 ps
+   * - The 1.125 GHz grade
+     - 148 ps
+   * - The low-power version
+     - 200 ps
+   * - The compact version
+     - 156 ps
+   * - The spare base and the metal revision
+     - 205 ps
+
+The north budget of 375 ps holds in every part, since each part's
+sign-off times the input against it.

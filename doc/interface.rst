@@ -114,7 +114,6 @@ wrong order would show as a wrong answer in the run named.
        reads of PRB p
      - never on one half: a half belongs to one PRB from its header to
        the end of its filter phase, and a header waits for a free half
-       (in the metal revision; see The metal revision)
      - workload, estimate_half
    * - estimate memories
      - a row write and a read of one half in one cycle
@@ -429,18 +428,3 @@ random phases of both clocks.
        low, so a clear that ends after the release is applied even while
        core_ready still reads 0
      - core_ready
-
-The metal revision keeps two rules of the Streams and Shared resources
-sections that the spare base and every earlier release break, because it
-carries the estimate-path fix (specification, The spare base and the metal
-revision). In those parts, a valid header accepted in the cycle after a
-filter phase releases estimate half 0 while half 1 is free has its rows
-written to half 1 while its Gram and filter phases read half 0. That PRB
-is answered from the other PRB's estimates with no STATUS bit set, and the
-next valid header overwrites its rows. An invalid header ahead of it can
-bring this about. In those parts, too, where a packet's header took the
-last free context or estimate half, an idle cycle just before the packet's
-last row makes estimate_tready fall for one cycle while the last row is
-offered, so one cycle is lost and no beat. The runs are
-``+test=estimate_half`` and ``+test=last_row`` with the fix's test patch
-(``fix/tb.patch``).

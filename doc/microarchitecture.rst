@@ -121,9 +121,9 @@ moves at the pins, since the beat at the pins is seen one cycle late.
 
 The writer stores the half offered when it accepts a header and passes it
 to the context queue with header_valid (``header_half``), and the queue
-records that half for the PRB. Both rules are those of the metal revision's
-estimate-path fix, which the spare base and the earlier releases lack
-(specification, The spare base and the metal revision).
+records that half for the PRB. Both rules come with the estimate-path
+patch, which every part's sources carry (specification, The estimate-path
+ECO).
 
 .. list-table::
    :header-rows: 1

@@ -1006,8 +1006,8 @@ The compact version
 
 Release 1.4 adds a compact version of the low-power part of release 1.3.
 It has the function, ports, memories, period, modes and scan ports of
-release 1.3 and the same sources (``rtl/`` with ``eco/rtl.patch`` and
-``lp/rtl.patch``). It is synthesized with the same settings at 941 ps, and
+release 1.3 and the same sources (``rtl/`` with ``eco/rtl.patch``,
+``lp/rtl.patch`` and ``fix/rtl.patch``). It is synthesized with the same settings at 941 ps, and
 its netlist is byte-identical to that of the low-power version. Only the
 outline differs. The part is laid out afresh in a smaller 3:2 die, and only
 what follows from the outline changes:
@@ -1109,8 +1109,9 @@ version of release 1.4 in two parts.
 The spare base (``mmse_detector_spare``) has the function, netlist, ports,
 memories, period, modes, scan ports, outline, pins, pin order and supply
 straps of release 1.4. Its sources are those of release 1.4 (``rtl/`` with
-``eco/rtl.patch`` and ``lp/rtl.patch``), and its synthesis is that of
-release 1.4. The flow adds clusters of spare cells, fixed before global
+``eco/rtl.patch``, ``lp/rtl.patch`` and ``fix/rtl.patch``), and its
+netlist is release 1.4's synthesis with the estimate-path ECO (The
+estimate-path ECO). The flow adds clusters of spare cells, fixed before global
 placement (floorplan document, Spare cells), and lays the part out afresh,
 so its placement, clock trees and scan chains are its own. Its abstract,
 supply straps and pin order are those of release 1.4, and it is a drop-in
@@ -1151,19 +1152,6 @@ both resets that the interface document gives (Core reset alone). The RTL
 change is ``metal/rtl.patch``, applied after ``eco/rtl.patch`` and
 ``lp/rtl.patch``, and the testbench change is ``metal/tb.patch``.
 
-The metal revision also carries the estimate-path fix, a second change in
-metal and vias alone on its routed layout that connects two more spare
-cells. The estimate writer passes the estimate half that it stored when it
-accepted a header to the context queue with that header, and the queue
-records it as the PRB's half, so the PRB's Gram and filter phases read the
-half that its rows were written to. The writer counts a packet's last row
-as a possible end of the packet only in the cycle in which the row moves
-at the pins, so an idle cycle before the last row leaves estimate_tready
-at 1. The RTL change is ``fix/rtl.patch`` and the testbench change
-``fix/tb.patch``, applied after the metal revision's patches. The spare
-base and the earlier releases lack the fix (integration notes, The spare
-base and the metal revision).
-
 The block places no decap cells. The kit's decap cells have no timing or
 power view, so neither their capacitance nor their leakage can be figured,
 and the tools take them for fillers: the hold ECO stage's filler removal
@@ -1195,7 +1183,7 @@ release 1.4's with that die bound.
      - at most 10,400
    * - Spare cells
      - about 1% of the standard-cell area, in clusters on a grid
-     - the spare base's, those that the two changes use connected
+     - the spare base's, those that the change uses connected
    * - Mean insertion delay
      - within 5 ps of release 1.4's at SS, TT and FF for a drop-in,
        otherwise a clock table of its own
@@ -1203,3 +1191,34 @@ release 1.4's with that die bound.
    * - Base layers
      - laid out afresh
      - the spare base's, cell for cell
+
+The estimate-path ECO
+---------------------
+
+Every part that is handed off carries the estimate-path change: release
+1.1, the 1.125 GHz grade, the low-power version, the compact version, the
+spare base and the metal revision. It keeps two rules of the interface
+document (Estimates, Shared resources).
+
+* The estimate writer passes the estimate half that it stored when it
+  accepted a header to the context queue with that header, and the queue
+  records it as the PRB's half and marks it busy, so the PRB's Gram and
+  filter phases read the half that its rows were written to. The half
+  offered by the queue can change in the cycle between the accept and
+  header_valid, when a filter phase releases a half.
+* The writer counts a packet's last row as a possible end of the packet
+  only in the cycle in which the row moves at the pins, so an idle cycle
+  before the last row leaves estimate_tready at 1.
+
+The RTL change is ``fix/rtl.patch`` and its tests are in ``fix/tb.patch``,
+applied after each part's own patches. Each part's layout is its own
+synthesis of the sources without the change, laid out as before, with a
+functional ECO on its last routed stage that adds three cells in place of
+fillers and routes again only the nets whose pins changed (floorplan
+document, The estimate-path ECO). The metal revision's change of metal and
+vias is made on the spare base's layout with the ECO. Each part keeps its
+own targets, and its equivalence reference is the synthesis of its sources
+with the change.
+
+Release 1.0, whose layout release 1.1's ECOs start from, does not carry
+the change and is not handed off.

@@ -1,4 +1,8 @@
 # Metal fix on the routed metal revision: the estimate half and the north port's last row
+#
+# Not built: the spare base now carries the estimate-path ECO (flow/fix_eco.tcl), so the metal
+# revision needs no fix of its own. The script runs as it was at commit 4240605, on the metal
+# revision of that commit's spare base.
 
 source flow/metal_common.tcl
 

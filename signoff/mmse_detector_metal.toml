@@ -321,7 +321,7 @@ build = "python3 tests/faults/buffer_in_fillers.py --def build/metal/eco/final.d
 fails = "frozen"
 needs = ["build/metal/eco/final.def"]
 
-# the estimate-path fix undone in part: the context queue takes the offered half at header_valid,
+# the estimate-path ECO undone in part: the context queue takes the offered half at header_valid,
 # which the errors run's estimate half case must catch through the answer of the PRB behind it
 [[fault]]
 name = "half_from_offer"
@@ -329,7 +329,7 @@ build = "scripts/eco_sources.sh build/metal/src eco/rtl.patch eco/tb.patch lp/rt
 fails = "bench:run/test=errors"
 needs = ["build/metal/src/design.json"]
 
-# the estimate-path fix undone in part: the last row counts before it moves, which the gap run's
+# the estimate-path ECO undone in part: the last row counts before it moves, which the gap run's
 # last row cases must catch as a stall of estimate_tready inside the packet
 [[fault]]
 name = "last_row_without_valid"
