@@ -477,3 +477,58 @@ placement, without taps and memories.
      - 0
      - 55,395
      - 9,316
+   * - `r46 <r46_eco_estimate_path_signoff.rst>`_
+     - edb8d91
+     - recorded whole run of release 1.1 with the estimate-path ECO,
+       SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 56,951
+     - 9,453
+   * - `r47 <r47_grade_estimate_path_signoff.rst>`_
+     - edb8d91
+     - recorded whole run of the 1.125 GHz grade with the
+       estimate-path ECO, SIGNOFF PASS
+     - +19.2 (sign-off)
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 57,238
+     - 9,504
+   * - `r48 <r48_lp_estimate_path_signoff.rst>`_
+     - edb8d91
+     - recorded whole run of the low-power version with the
+       estimate-path ECO, SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +8.4 at FF
+     - 0
+     - 0
+     - 54,086
+     - 9,184
+   * - `r49 <r49_compact_estimate_path_signoff.rst>`_
+     - edb8d91
+     - recorded whole run of the compact version with the
+       estimate-path ECO, SIGNOFF PASS
+     - +27.8 (sign-off)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0
+     - 55,060
+     - 9,265
+   * - `r50 <r50_spare_estimate_path_signoff.rst>`_
+     - edb8d91
+     - recorded whole run of the spare base with the estimate-path
+       ECO, SIGNOFF PASS
+     - +23.7 (sign-off)
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 55,398
+     - 9,317
