@@ -532,3 +532,14 @@ placement, without taps and memories.
      - 0
      - 55,398
      - 9,317
+   * - `r52 <r52_release_estimate_path.rst>`_
+     - 075cbc3
+     - fresh clone: every layout rebuilt, release runs of release 1.1, the
+       grade, the low-power version and the metal revision, SIGNOFF PASS
+     - +18.7, +19.2, +17.4, +23.7 (sign-off)
+     - 0
+     - +5.8, +7.0, +8.4, +8.5 at FF
+     - 0
+     - 0
+     -
+     -
